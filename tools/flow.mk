@@ -1,0 +1,119 @@
+THREADS := 4
+BUILD_DIR ?= build
+STAMP_DIR := $(BUILD_DIR)/stamps
+
+SYNTH := gatesyn
+PNR := laypnr -threads $(THREADS) -no_splash -exit
+
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT SLVT RVT
+
+# cells and macros
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+
+# liberty of one corner: SS, FF or TT
+corner_libs = $(foreach vt,$(VTS), \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# levels
+SLICE_RTL := rtl/nat_pkg.sv rtl/clock_gate.sv rtl/sram_256x128.sv rtl/sram_256x64.sv \
+  $(sort $(wildcard rtl/slice_*.sv)) rtl/nat_slice.sv
+TOP_RTL := $(filter-out $(SLICE_RTL),$(sort $(wildcard rtl/*.sv))) $(SLICE_RTL)
+SLICE_VIEW := $(BUILD_DIR)/nat_slice/nat_slice_ss.lib
+
+RTL_nat_slice := $(SLICE_RTL)
+FLOW_nat_slice := flow/slice
+SDC_nat_slice := constraints/nat_slice_func.sdc
+LEFS_nat_slice := $(MACRO_LEFS)
+LIBS_nat_slice := $(MACRO_LIBS)
+BOXES_nat_slice :=
+DENSITY_nat_slice := 0.6
+
+# The slice is a black box in the top, timed by its views, which are built
+# first. SLICE_VIEWS= leaves them out for a trial before the slice is placed.
+SLICE_VIEWS ?= 1
+RTL_nat_top := $(TOP_RTL)
+FLOW_nat_top := flow/top
+SDC_nat_top := constraints/nat_top_func.sdc
+LEFS_nat_top := $(if $(SLICE_VIEWS),$(BUILD_DIR)/nat_slice/nat_slice.lef)
+LIBS_nat_top := $(if $(SLICE_VIEWS),$(SLICE_VIEW))
+BOXES_nat_top := nat_slice
+DENSITY_nat_top := 0.6
+
+# a stamp holds a file's checksum and is rewritten only when that changes,
+# so stages follow content, not dates
+stamps = $(patsubst %,$(STAMP_DIR)/%.md5,$(1))
+
+$(STAMP_DIR)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
+# variables of each run
+run_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD_DIR)/$(1) REPORTS_DIR=$(BUILD_DIR)/$(1) \
+  THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) \
+  ADDITIONAL_LEFS="$(LEFS_$(1))" PLACE_DENSITY=$(DENSITY_$(1))
+
+define level_rules
+$(BUILD_DIR)/$(1)/synth.v: $$(call stamps,tools/synth.tcl $(RTL_$(1)) $(SDC_$(1)) $(LIBS_$(1)))
+	@mkdir -p $$(@D)
+	$(run_env) VERILOG_FILES="$(RTL_$(1))" MACRO_LIBS="$(LIBS_$(1))" SYNTH_BLACKBOXES="$(BOXES_$(1))" \
+	  $(SYNTH) tools/synth.tcl > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; false)
+
+$(BUILD_DIR)/$(1)/floorplan.odb: $$(call stamps,$(FLOW_$(1))/floorplan.tcl $(BUILD_DIR)/$(1)/synth.v $(SDC_$(1)) $(LEFS_$(1)) $(LIBS_$(1)))
+	$(run_env) LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" \
+	  $(PNR) $(FLOW_$(1))/floorplan.tcl > $$(@D)/floorplan.log 2>&1 || (tail -20 $$(@D)/floorplan.log; false)
+
+$(BUILD_DIR)/$(1)/pdn.odb: $$(call stamps,$(FLOW_$(1))/pdn.tcl $(BUILD_DIR)/$(1)/floorplan.odb)
+	$(run_env) $(PNR) $(FLOW_$(1))/pdn.tcl > $$(@D)/pdn.log 2>&1 || (tail -20 $$(@D)/pdn.log; false)
+
+$(BUILD_DIR)/$(1)/pins.odb: $$(call stamps,$(FLOW_$(1))/pins.tcl flow/common/slice_pin_order.tcl $(BUILD_DIR)/$(1)/pdn.odb)
+	$(run_env) $(PNR) $(FLOW_$(1))/pins.tcl > $$(@D)/pins.log 2>&1 || (tail -20 $$(@D)/pins.log; false)
+
+$(BUILD_DIR)/$(1)/placed.odb: $$(call stamps,$(FLOW_$(1))/place.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(SDC_$(1)) $(LIBS_$(1)) $(BUILD_DIR)/$(1)/pins.odb)
+	$(run_env) LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" \
+	  $(PNR) $(FLOW_$(1))/place.tcl > $$(@D)/place.log 2>&1 || (tail -20 $$(@D)/place.log; false)
+
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-pins $(1)-place
+$(1): $(1)-place
+$(1)-synth: $(BUILD_DIR)/$(1)/synth.v
+$(1)-floorplan: $(BUILD_DIR)/$(1)/floorplan.odb
+$(1)-pdn: $(BUILD_DIR)/$(1)/pdn.odb
+$(1)-pins: $(BUILD_DIR)/$(1)/pins.odb
+$(1)-place: $(BUILD_DIR)/$(1)/placed.odb
+endef
+
+$(eval $(call level_rules,nat_slice))
+$(eval $(call level_rules,nat_top))
+
+# slice views for the top, one corner a session, so that no corner's delays
+# leak into another's view
+SLICE_ABSTRACT_INPUTS := $(call stamps,flow/slice/abstract.tcl $(SDC_nat_slice) $(BUILD_DIR)/nat_slice/placed.odb)
+
+$(BUILD_DIR)/nat_slice/nat_slice_ss.lib $(BUILD_DIR)/nat_slice/nat_slice.lef &: $(SLICE_ABSTRACT_INPUTS)
+	$(call run_env,nat_slice) CORNER=ss LIB_FILES="$(call corner_libs,SS) $(MACRO_LIBS)" \
+	  $(PNR) flow/slice/abstract.tcl > $(BUILD_DIR)/nat_slice/abstract_ss.log 2>&1
+
+$(BUILD_DIR)/nat_slice/nat_slice_ff.lib: $(SLICE_ABSTRACT_INPUTS)
+	$(call run_env,nat_slice) CORNER=ff LIB_FILES="$(call corner_libs,FF) $(MACRO_LIBS)" \
+	  $(PNR) flow/slice/abstract.tcl > $(BUILD_DIR)/nat_slice/abstract_ff.log 2>&1
+
+$(BUILD_DIR)/nat_slice/nat_slice_tt.lib: $(SLICE_ABSTRACT_INPUTS)
+	$(call run_env,nat_slice) CORNER=tt LIB_FILES="$(call corner_libs,TT) $(MACRO_LIBS)" \
+	  $(PNR) flow/slice/abstract.tcl > $(BUILD_DIR)/nat_slice/abstract_tt.log 2>&1
+
+.PHONY: nat_slice-abstract
+nat_slice-abstract: $(foreach corner,ss ff tt,$(BUILD_DIR)/nat_slice/nat_slice_$(corner).lib) $(BUILD_DIR)/nat_slice/nat_slice.lef
