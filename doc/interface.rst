@@ -1,0 +1,760 @@
+Brechin-NAT interface
+=====================
+
+Brechin-NAT takes TCP descriptors on two valid/ready streams and returns one
+verdict for each on two more, in the ``clk`` domain. Configuration and counters
+are read and written over a 32-bit AXI4-Lite slave in the ``cfg_clk`` domain.
+The behaviour behind these ports is given in the Brechin-NAT specification.
+This document gives what is seen at the ports, fully enough to verify from.
+
+Streams
+-------
+
+A descriptor is accepted on the rising ``clk`` edge at which ``descN_valid`` and
+``descN_ready`` are both high, and a verdict is taken on the edge at which
+``verdictN_valid`` and ``verdictN_ready`` are both high. Once raised,
+``verdictN_valid`` stays high with stable data until the verdict is taken. The
+block never depends on ``descN_valid`` to raise ``descN_ready``. Every stream
+data and valid input goes straight into a register, every stream output comes
+straight from a register, and ``verdictN_ready`` only enables the load of the
+port's output register, so each port moves at most one verdict a cycle.
+
+``descN_ready`` is low while ``CTRL.enable`` is 0, while the core is in reset
+or clearing its sessions, and while the ingress lane of that port has no room.
+Every accepted descriptor gets exactly one final verdict on the port it came
+from, unless a core reset discards it. A parked IPv4 SYN gets a held verdict
+before its final verdict, on the same port.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 833 ps
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - register clock, 1,666 ps, rising edges on every other ``clk`` rising edge
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - ``desc0_valid``, ``desc1_valid``
+     - in
+     - 1
+     - ``clk``
+     - descriptor valid
+   * - ``desc0_ready``, ``desc1_ready``
+     - out
+     - 1
+     - ``clk``
+     - descriptor ready
+   * - ``desc0_data``, ``desc1_data``
+     - in
+     - 224
+     - ``clk``
+     - descriptor
+   * - ``verdict0_valid``, ``verdict1_valid``
+     - out
+     - 1
+     - ``clk``
+     - verdict valid
+   * - ``verdict0_ready``, ``verdict1_ready``
+     - in
+     - 1
+     - ``clk``
+     - verdict ready
+   * - ``verdict0_data``, ``verdict1_data``
+     - out
+     - 160
+     - ``clk``
+     - verdict
+   * - ``cfg_awvalid``, ``cfg_awready``, ``cfg_awaddr``
+     - in, out, in
+     - 1, 1, 12
+     - ``cfg_clk``
+     - write address channel
+   * - ``cfg_wvalid``, ``cfg_wready``, ``cfg_wdata``, ``cfg_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - ``cfg_clk``
+     - write data channel
+   * - ``cfg_bvalid``, ``cfg_bready``, ``cfg_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - ``cfg_clk``
+     - write response channel
+   * - ``cfg_arvalid``, ``cfg_arready``, ``cfg_araddr``
+     - in, out, in
+     - 1, 1, 12
+     - ``cfg_clk``
+     - read address channel
+   * - ``cfg_rvalid``, ``cfg_rready``, ``cfg_rdata``, ``cfg_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - ``cfg_clk``
+     - read data channel
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, bypasses the reset synchronizers and holds the SRAMs idle
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``16 + 4 * SLICES``
+     - ``clk`` in ``shift``
+     - scan chains, of which 0 to 15 are the top's, chains ``16 + 4*i`` to
+       ``16 + 4*i + 3`` those of slice ``i``
+
+Pin order
+~~~~~~~~~
+
+The four streams leave the south edge on M5, from west to east, in the order
+of the parsers and the translator. Port 0 and port 1 are interleaved byte by
+byte, and each stream's valid and ready pins sit just west of its first byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Pins
+   * - 1 to 10
+     - ``desc0_valid``, ``desc0_ready``, ``desc0_data[7:0]``
+   * - 11 to 20
+     - ``desc1_valid``, ``desc1_ready``, ``desc1_data[7:0]``
+   * - 21 to 452
+     - ``desc0_data[15:8]``, ``desc1_data[15:8]``, ``desc0_data[23:16]``, and so
+       on to ``desc1_data[223:216]``
+   * - 453 to 462
+     - ``verdict0_valid``, ``verdict0_ready``, ``verdict0_data[7:0]``
+   * - 463 to 472
+     - ``verdict1_valid``, ``verdict1_ready``, ``verdict1_data[7:0]``
+   * - 473 to 776
+     - ``verdict0_data[15:8]``, ``verdict1_data[15:8]``, and so on to
+       ``verdict1_data[159:152]``
+
+Within a byte the bits go from the lowest to the highest. The west edge holds,
+on M4 from south to north beside the band: the AXI4-Lite channels in the order
+write address, write data, write response, read address, read data (each
+channel's pins in name order), then ``cfg_rst_n``, ``cfg_clk``, ``clk``,
+``rst_n``, ``scan_en``, ``test_mode``, then ``scan_in[i]`` and ``scan_out[i]`` in
+pairs from chain 0 upward.
+
+Descriptor
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 15:0
+     - ``tag``
+     - returned in the verdict
+   * - 47:16
+     - ``nat_addr``
+     - IPv4 address of the NAT64 binding
+   * - 63:48
+     - ``nat_port``
+     - port of the NAT64 binding
+   * - 95:64
+     - ``remote_addr``
+     - remote IPv4 address
+   * - 111:96
+     - ``remote_port``
+     - remote port
+   * - 112
+     - ``dir``
+     - 0 from the IPv6 side, 1 from the IPv4 side
+   * - 120:113
+     - ``flags``
+     - TCP flags: FIN 113, SYN 114, RST 115, PSH 116, ACK 117, URG 118, ECE 119,
+       CWR 120
+   * - 152:121
+     - ``seq``
+     - sequence number
+   * - 184:153
+     - ``ack``
+     - acknowledgment number
+   * - 200:185
+     - ``window``
+     - window field as received
+   * - 204:201
+     - ``wscale``
+     - window scale option of a SYN, 15 when the option is absent
+   * - 220:205
+     - ``length``
+     - TCP payload length in bytes
+   * - 223:221
+     - reserved
+     - ignored
+
+The session tuple is bits 111:16.
+
+Verdict
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 15:0
+     - ``tag``
+     - tag of the descriptor
+   * - 17:16
+     - ``action``
+     - 0 forward, 1 drop, 2 reject, 3 held
+   * - 23:18
+     - ``reason``
+     - see the table below
+   * - 27:24
+     - ``state_before``
+     - session state before the packet
+   * - 31:28
+     - ``state_after``
+     - session state after the packet
+   * - 34:32
+     - ``handle_slice``
+     - slice of the session
+   * - 36:35
+     - ``handle_way``
+     - way of the session
+   * - 44:37
+     - ``handle_set``
+     - set of the session
+   * - 45
+     - ``handle_valid``
+     - 1 when the verdict names a session that was hit or inserted
+   * - 47:46
+     - reserved
+     - 0
+   * - 143:48
+     - ``tuple``
+     - the tuple as looked up, swapped for a second pass
+   * - 159:144
+     - reserved
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reason
+     - Code
+     - Action
+     - Cause
+   * - ``REASON_SESSION``
+     - 0
+     - forward
+     - in-window hit
+   * - ``REASON_INSERTED``
+     - 1
+     - forward
+     - opening SYN inserted a session
+   * - ``REASON_MISS``
+     - 2
+     - drop
+     - no session and no insert or park
+   * - ``REASON_SET_FULL``
+     - 3
+     - drop
+     - opening SYN found no free way
+   * - ``REASON_WINDOW``
+     - 4
+     - drop
+     - hit, out of window
+   * - ``REASON_PARKED``
+     - 5
+     - held
+     - IPv4 SYN parked in the pending table
+   * - ``REASON_PENDING_FULL``
+     - 6
+     - drop
+     - IPv4 SYN found the pending table full
+   * - ``REASON_SYN_TIMEOUT``
+     - 7
+     - reject
+     - parked SYN expired without a session
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Code
+   * - ``CLOSED``
+     - 0
+   * - ``V6_INIT``
+     - 1
+   * - ``V4_INIT``
+     - 2
+   * - ``ESTABLISHED``
+     - 3
+   * - ``V4_FIN_RCV``
+     - 4
+   * - ``V6_FIN_RCV``
+     - 5
+   * - ``V6_V4_FIN_RCV``
+     - 6
+   * - ``TRANS``
+     - 7
+
+``state_before`` is ``CLOSED`` on a miss. ``state_after`` is the new state on a
+hit or insert, the unchanged state on a window drop, and ``CLOSED`` on any
+verdict without a session. ``handle_valid`` is 1 exactly when a session was hit
+or inserted, and the handle fields are 0 otherwise. A held, pending-full or
+reject verdict carries the tag, the tuple and ``CLOSED`` in both state fields.
+A final verdict produced by a retry is the verdict of that retry's lookup.
+
+Slice ports
+-----------
+
+``nat_slice`` has no parameters. Every input and output is registered inside
+the slice. All pins are on the south edge on M5, in the order request stream,
+shared state, ``rst_n``, test and clock, counter read-out, result stream, from
+west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``req_valid``
+     - in
+     - 1
+     - request valid
+   * - ``req_ready``
+     - out
+     - 1
+     - the slice takes the request in this cycle if ``req_valid`` is high
+   * - ``req_data``
+     - in
+     - 240
+     - request, format below
+   * - ``res_valid``
+     - out
+     - 1
+     - result valid, never refused
+   * - ``res_data``
+     - out
+     - 231
+     - result, format below
+   * - ``recirc_credit``
+     - out
+     - 1
+     - one-cycle pulse when a hairpinned request ends with its own verdict
+   * - ``time_now``
+     - in
+     - 16
+     - current time in ticks
+   * - ``cfg_timeout_est``, ``cfg_timeout_trans``
+     - in
+     - 16 each
+     - timeouts in ticks
+   * - ``cnt_select``
+     - in
+     - 3
+     - counter number
+   * - ``cnt_data``
+     - out
+     - 32
+     - selected counter
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - scan chains
+
+The slice has no ``res_ready`` because the crossbar reserves the result queue
+entries a request may need before it raises ``req_valid``. The slice does not
+know its index, so it leaves ``handle_slice`` at 0 and the crossbar fills it in.
+
+Request
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 223:0
+     - ``desc``
+     - the descriptor, swapped for a second pass
+   * - 224
+     - ``port``
+     - verdict port
+   * - 226:225
+     - ``pass``
+     - 0 new, 1 second pass, 2 retry
+   * - 227
+     - ``hairpin``
+     - new IPv6-side descriptor whose remote address lies in the pool
+   * - 231:228
+     - ``slot``
+     - pending-table entry of a retry
+   * - 239:232
+     - ``set``
+     - ``h[7:0]``
+
+Result
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 1:0
+     - ``kind``
+     - see below
+   * - 2
+     - ``port``
+     - verdict port of the request
+   * - 6:3
+     - ``slot``
+     - pending-table entry, kept from a retry
+   * - 230:7
+     - ``payload``
+     - verdict in bits 159:0 of the payload, or a descriptor
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Code
+     - Payload
+     - Goes to
+   * - ``RESULT_VERDICT``
+     - 0
+     - verdict
+     - result queue of verdict port ``port``
+   * - ``RESULT_SECOND``
+     - 1
+     - second-pass descriptor (addresses and ports exchanged, ``dir`` 1)
+     - recirculation queue
+   * - ``RESULT_PARK``
+     - 2
+     - the IPv4 SYN descriptor unchanged
+     - pending table
+   * - ``RESULT_RETRY``
+     - 3
+     - verdict of the retry's lookup (a miss is a drop with ``REASON_MISS``)
+     - pending table
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses, in the ``cfg_clk`` domain. Bits
+not listed read 0 and ignore writes. ``cfg_wstrb`` is honoured byte by byte.
+A write or read to an unmapped or misaligned address is ignored or reads 0, and
+gets ``SLVERR`` (2'b10). A write to a read-only register is ignored and gets
+``OKAY``. Counters are 32 bits, wrap, and are cleared by the core reset only.
+``cfg_awready`` and ``cfg_wready`` rise together once both the address and the
+data channel are valid, so a write is accepted as one transfer. The slave holds
+one write and one read at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``CTRL``
+     - 0
+     - RW
+     - 0
+     - ``enable``: descriptors are accepted while 1
+   * - 0x004
+     - ``STATUS``
+     - 0
+     - RO
+     - 1 during reset
+     - ``busy``: the core is in reset or clearing its sessions
+   * - 0x008
+     - ``POOL_PREFIX``
+     - 31:0
+     - RW
+     - 0
+     - NAT64 pool address
+   * - 0x00C
+     - ``POOL_LENGTH``
+     - 5:0
+     - RW
+     - 0
+     - pool prefix length (0 turns hairpinning off, above 32 acts as 32)
+   * - 0x010
+     - ``TIMEOUT_EST``
+     - 15:0
+     - RW
+     - 29760
+     - established timeout in ticks
+   * - 0x014
+     - ``TIMEOUT_TRANS``
+     - 15:0
+     - RW
+     - 960
+     - transitory timeout in ticks
+   * - 0x018
+     - ``TIMEOUT_SYN``
+     - 15:0
+     - RW
+     - 24
+     - pending-SYN timeout in ticks
+   * - 0x01C
+     - ``RETRY_INTERVAL``
+     - 15:0
+     - RW
+     - 4096
+     - ``clk`` cycles between retries of a pending entry (0 acts as 1)
+   * - 0x020
+     - ``TICK_PERIOD``
+     - 31:0
+     - RW
+     - 300000000
+     - ``clk`` cycles per tick of ``time_now`` (0 acts as 1)
+   * - 0x024
+     - ``TIME_NOW``
+     - 15:0
+     - RO
+     - 0
+     - current time in ticks
+   * - 0x040
+     - accepted, port 0
+     - 31:0
+     - RO
+     - 0
+     - descriptors accepted on port 0
+   * - 0x044
+     - accepted, port 1
+     - 31:0
+     - RO
+     - 0
+     - descriptors accepted on port 1
+   * - 0x048
+     - verdicts, port 0
+     - 31:0
+     - RO
+     - 0
+     - verdicts taken on port 0, held verdicts included
+   * - 0x04C
+     - verdicts, port 1
+     - 31:0
+     - RO
+     - 0
+     - verdicts taken on port 1, held verdicts included
+   * - 0x050
+     - held
+     - 31:0
+     - RO
+     - 0
+     - SYNs parked in the pending table
+   * - 0x054
+     - pending full
+     - 31:0
+     - RO
+     - 0
+     - SYNs dropped because the pending table was full
+   * - 0x058
+     - pending expiries
+     - 31:0
+     - RO
+     - 0
+     - reject verdicts for expired pending entries
+   * - 0x05C
+     - second passes
+     - 31:0
+     - RO
+     - 0
+     - second passes taken into the recirculation queue
+   * - 0x100 + 0x20 s + 4 c
+     - slice counters
+     - 31:0
+     - RO
+     - 0
+     - counter ``c`` of slice ``s`` (``s < SLICES``), below
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``c``
+     - Counter
+     - Counts every
+   * - 0
+     - lookups
+     - descriptor looked up, of any pass
+   * - 1
+     - hits
+     - lookup that found its session
+   * - 2
+     - inserts
+     - session inserted
+   * - 3
+     - misses
+     - lookup that found no session
+   * - 4
+     - set full
+     - opening SYN dropped for a full set
+   * - 5
+     - window
+     - hit dropped for its window
+   * - 6
+     - parks
+     - IPv4 SYN sent to the pending table
+   * - 7
+     - aged
+     - way invalidated by the sweeper
+
+``cfg_arready`` stays low for a counter address (0x040 to 0x05C, and the slice
+counters) while ``STATUS.busy`` is 1. Configuration registers stay readable and
+writable then.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Descriptors of one session on one port
+     - Processed in the order accepted, each seeing the updates of the ones
+       before. Their verdicts leave in that order unless one is hairpinned or
+       parked.
+   * - Descriptors of one session, or of one set, on both ports in one cycle
+     - When both reach the crossbar in the same cycle (always so when both
+       ingress lanes hold nothing older), port 0 is processed first and port 1
+       sees its update, so of two opening SYNs for one free way, port 0's is
+       inserted and port 1's gets ``REASON_SET_FULL``, or hits if it is the
+       same session. Otherwise the order is free, and the one processed second
+       sees the first's update.
+   * - Verdicts of different sessions
+     - Order free, within a port and across ports.
+   * - A second pass or retry and a new descriptor for one slice
+     - Taken in turn when both can start. The order between them is free, and
+       the one processed second sees the first's update.
+   * - A descriptor and the sweeper on one set
+     - Order free. The verdict is the same either way, because an expired way
+       already counts as free to a lookup. Only the aged counter differs. After
+       a timeout is raised, a session that had expired under the old value may
+       be found or not, depending on whether the sweeper reached its set first.
+   * - An opening SYN into a full set
+     - Dropped with ``REASON_SET_FULL``. No session is replaced.
+   * - Two parked SYNs and one free pending entry
+     - The first to reach the recirculation unit is parked, the other gets
+       ``REASON_PENDING_FULL``.
+   * - A retry against the SYN timeout
+     - Decided on the retry's result. A hit gives the final verdict of the
+       hit even after ``TIMEOUT_SYN`` has passed. A miss gives a reject once
+       ``(time_now - park_time) mod 2^16 >= TIMEOUT_SYN``, else another retry.
+   * - An IPv6 SYN that creates the session of a parked IPv4 SYN
+     - The parked SYN's next retry after the insert hits. The held verdict is
+       always taken before the final verdict.
+   * - An AXI read and write to one register accepted in the same
+       ``cfg_clk`` cycle
+     - The read returns the value before the write.
+   * - A counter read while the counter counts
+     - Returns the value at some cycle between the read's acceptance and its
+       response. The order against an increment in that window is free.
+   * - A setting written in mid-traffic
+     - Each descriptor uses the pool settings and ``enable`` sampled at
+       ingress, and the timeouts and ``time_now`` sampled as it enters its
+       slice. ``TIMEOUT_SYN`` and ``RETRY_INTERVAL`` apply from the next retry
+       result and the next restart of an entry's interval. A shorter
+       ``TICK_PERIOD`` takes effect at once. Clearing ``enable`` lowers both
+       ``descN_ready``, and the descriptors already accepted get their
+       verdicts.
+   * - A verdict port held not ready
+     - Its result queues fill. The other port's verdicts keep flowing until
+       the next request of every slice needs room in a full queue of the
+       blocked port, because each slice takes its requests in order. Both
+       ``descN_ready`` then fall when the ingress lanes fill.
+
+Reset edges
+~~~~~~~~~~~
+
+The cycle counts in this table are edges of the named clock counted from the
+first rising edge after the reset input changes. An entry marked "(cycle count
+follows the RTL)" is filled in from the RTL and the testbench's reset runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Output
+     - Edge
+   * - ``rst_n`` falls
+     - ``desc0_ready`` and ``desc1_ready`` low
+     - (cycle count follows the RTL) ``clk``
+   * - ``rst_n`` falls
+     - ``verdictN_valid`` low, queues and pending table cleared
+     - (cycle count follows the RTL) ``clk``
+   * - ``rst_n`` falls
+     - ``STATUS.busy`` reads 1, ``cfg_arready`` held low for counters
+     - (cycle count follows the RTL) ``cfg_clk``
+   * - ``rst_n`` rises
+     - session clear ends
+     - (cycle count follows the RTL) ``clk``, of which 256 clear cycles
+   * - ``rst_n`` rises
+     - ``desc0_ready`` and ``desc1_ready`` may rise (``enable`` 1)
+     - (cycle count follows the RTL) ``clk``
+   * - ``rst_n`` rises
+     - ``STATUS.busy`` reads 0, counter reads accepted
+     - (cycle count follows the RTL) ``cfg_clk``
+   * - ``cfg_rst_n`` falls
+     - ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low
+     - (cycle count follows the RTL) ``cfg_clk``
+   * - ``cfg_rst_n`` falls
+     - registers at reset values, ``enable`` 0
+     - (cycle count follows the RTL) ``cfg_clk``
+   * - ``cfg_rst_n`` falls
+     - ``desc0_ready`` and ``desc1_ready`` low
+     - (cycle count follows the RTL) ``clk``
+   * - ``cfg_rst_n`` rises
+     - first AXI4-Lite transfer can be accepted
+     - (cycle count follows the RTL) ``cfg_clk``
+
+A descriptor accepted before ``descN_ready`` fell for a core reset gets no
+verdict. A core reset leaves the registers, and a register reset leaves the
+sessions, the pending entries and the counters, as they are.

@@ -1,0 +1,840 @@
+Brechin-NAT specification
+=========================
+
+Brechin-NAT tracks the TCP sessions of a stateful NAT64 for one 800G packet
+pipeline. Parsers deliver a 224-bit descriptor for every TCP packet on two
+valid/ready streams, and the block answers each with a 160-bit verdict on one of
+two verdict streams. The top hashes the IPv4-side session tuple of each
+descriptor and sends it through a crossbar to one of ``SLICES`` slices. A slice
+holds 1,024 sessions in four ways of 256 sets, runs the TCP states of RFC 6146
+and the in-window checks, and writes the session back. Hairpinned packets and
+IPv4 SYNs that arrive before their IPv6 SYN come back into lookup through a
+recirculation and pending-SYN unit at the top.
+
+The block is built in ASAP7 for 1.2 GHz at the SS corner (0.63 V, 100 C). Port
+formats, the register map and the outcome of colliding requests are given in
+the Brechin-NAT interface specification, and the clock, reset, scan and power
+connections in the integration notes.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Sign-off configuration
+     - Planned instances
+   * - slice
+     - ``nat_slice``
+     - ``SLICES``
+     - ``signoff/nat_slice.toml``
+     - 33,000
+   * - top
+     - ``nat_top``
+     - 1
+     - ``signoff/nat_top.toml``
+     - 35,000 of its own (40,000 to 45,000 by its flop count)
+
+``SLICES`` is the only parameter of ``nat_top``. It is planned at 8 and
+accepted from 5 to 8. After the first synthesis of both levels it is set to the
+value whose estimated placed total (slice cells times ``SLICES`` plus the
+top's, with the growth seen from synthesis to placement) comes nearest 300,000
+instances. All logic works for every value in that range, so no code assumes a
+power of two. The slice is chosen from the upper half of the hash as
+``(h[31:16] * SLICES) >> 16`` and the set is ``h[7:0]``. ``nat_slice`` has no
+parameters and does not know its own index.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Clocks
+   * - ``clk``
+     - 833 ps
+     - slices, ingress, crossbar, recirculation unit, time base
+   * - ``cfg_clk``
+     - 1,666 ps
+     - AXI4-Lite slave and the configuration registers
+
+``cfg_clk`` is divided from the source of ``clk`` outside the block, and each
+of its rising edges coincides with a rising edge of ``clk``. Paths between the
+two clocks are timed as synchronous paths, which gives them 833 ps in both
+directions, and no synchronizer is used. Both trees are balanced against each
+other at the top.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the register domain. Both
+inputs are asynchronous. Each passes through a two-flop synchronizer
+(``reset_sync``, bypassed while ``test_mode`` is 1), whose output asserts at
+once and releases on the second clock edge, and then through two plain flops,
+so that the logic sees the assertion on a clock edge as well as the release.
+The output of the second plain flop is the stop signal of the domain. The
+core's stop signal then passes the same number of register stages to every
+unit, the slice's port register included, so all core logic enters and leaves
+reset in the same cycle. ASAP7 scan flops have no asynchronous reset, so every
+register outside the two synchronizers uses a synchronous reset or none.
+
+Core reset alone
+   ``desc0_ready`` and ``desc1_ready`` are registered from the stop signal, so
+   they fall at least one cycle before any logic behind them is reset. A
+   descriptor accepted before the ready outputs fell is discarded by the reset
+   and gets no verdict. Every queue, the pending table, the counters and the
+   time base are cleared. When the reset is released, each slice clears the valid bit of
+   every session (256 write cycles, all ways at once) and the ready outputs
+   stay low until the last slice has finished. The register domain keeps its
+   values. Its AXI4-Lite port stays available for the configuration
+   registers, but ``cfg_arready`` stays low for counter addresses while the
+   core is in reset or clearing, and ``STATUS.busy`` reads 1 over the same
+   time.
+
+Register reset alone
+   Every register returns to its reset value and the AXI4-Lite ready outputs
+   are forced low from the register domain's stop signal. ``CTRL.enable``
+   becomes 0, so the ingress stops accepting descriptors, and the descriptors
+   already accepted finish with the settings they sampled. The core is not
+   reset and keeps its sessions and pending entries.
+
+A descriptor samples the pool settings at ingress and the timeouts and
+``time_now`` when it enters its slice, so a setting that is written or reset in
+mid-traffic never splits the processing of one descriptor. The cycle at which
+each ready output falls and rises after each reset edge is tabulated in the
+interface specification.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 833 ps, ``cfg_clk`` 1,666 ps
+   * - ``shift``
+     - 1
+     - 1
+     - both clock ports at 10 ns from the tester
+
+Scan is full. Mux-D scan flops replace the plain flops after the floorplan and
+placement stitches them. Each slice has four chains and the top 16 of its own,
+about 1,200 flops each, which is 12 us for a load at 100 MHz. The slices'
+chains go straight to top ports, so the top has ``16 + 4 * SLICES`` chains.
+Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper with their
+test enable tied to ``scan_en``. The SRAM chip enables are held low while
+``test_mode`` is 1. SRAM clocks are never gated.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``nat_ingress``
+     - top
+     - three lanes (port 0, port 1, recirculation), each registering its
+       descriptor, computing the hash, testing the pool for hairpins and
+       picking slice and set, with a four-entry queue per lane
+   * - ``nat_crossbar``
+     - top
+     - per slice a four-entry new-descriptor queue that takes two writes a
+       cycle, a two-entry recirculation lane, the request register, the result
+       queues (one per verdict port and one for the recirculation unit), the
+       credit pool, a verdict arbiter per port, and register stages for the
+       shared signals near each slice column
+   * - ``nat_recirc``
+     - top
+     - recirculation queue for second passes, pending-SYN table of 16 entries,
+       verdict queues for held, final and reject verdicts
+   * - ``nat_regs``
+     - top
+     - AXI4-Lite slave, configuration registers and counter read-out, in
+       ``cfg_clk``
+   * - ``nat_timebase``
+     - top
+     - tick prescaler and the 16-bit ``time_now``
+   * - ``slice_pipe``
+     - slice
+     - slot scheduler, bank access, forwarding, way match and victim choice,
+       bank clear after reset
+   * - ``slice_tcp``
+     - slice
+     - RFC 6146 states, in-window checks, session update and results
+   * - ``slice_sweep``
+     - slice
+     - aging sweeper
+   * - ``slice_counters``
+     - slice
+     - event counters and their read-out
+   * - ``sram_256x128``, ``sram_256x64``
+     - slice
+     - wrappers of ``fakeram_256x128`` and ``fakeram_256x64``
+
+Sessions
+--------
+
+Hash and placement
+~~~~~~~~~~~~~~~~~~
+
+The hash ``h`` is CRC-32C with the reflected polynomial 0x82F63B78, an initial
+value of 0xFFFFFFFF and a final XOR of 0xFFFFFFFF, computed over the 12 bytes of
+the tuple ``{remote_port, remote_addr, nat_port, nat_addr}``. Byte 0 is
+``tuple[7:0]`` and goes first, and the bits of each byte go least significant
+first. The check value of the ASCII string "123456789" is 0xE3069283 (RFC 3720,
+"Internet Small Computer Systems Interface (iSCSI)", appendix B.4). A session
+is always looked up by its IPv4-side tuple, so both directions of a
+connection meet in one slice and one set.
+
+Session word
+~~~~~~~~~~~~
+
+Each way of a slice has a key bank (one ``fakeram_256x128``) and a state bank
+(one ``fakeram_256x128`` and one ``fakeram_256x64``). The key word holds the
+tuple (96 bits), the valid bit, the state (4), the last-seen time (16), the
+window scale of each side (4 each) and 3 spare bits. The state bank holds for
+each direction the highest sequence end sent (``end_seq``), the highest end the
+receiver allows (``maxend``) and the largest window seen (``maxwin``), 32 bits
+each. A window scale of 15 means that the side's SYN carried no window scale
+option (RFC 7323, "TCP Extensions for High Performance", section 2, allows at
+most 14).
+
+Lookup and expiry
+~~~~~~~~~~~~~~~~~
+
+A descriptor hits a way whose key word is valid, holds the same tuple and has
+not expired. A way has expired when ``(time_now - last_seen) mod 2^16`` exceeds
+the timeout of its state, with ``time_now`` and the timeouts sampled as the
+descriptor enters the slice. The transitory timeout applies to ``V6_INIT``,
+``V4_INIT``, ``TRANS`` and ``V6_V4_FIN_RCV``, and the established timeout to
+``ESTABLISHED``, ``V4_FIN_RCV`` and ``V6_FIN_RCV``. An expired way counts as
+free.
+
+An opening SYN is a descriptor with SYN set and ACK and RST clear. A descriptor
+that misses is handled by the first matching row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Descriptor
+     - Result
+   * - new
+     - opening SYN from the IPv6 side
+     - insert in state ``V6_INIT``, or drop with ``REASON_SET_FULL``
+   * - second
+     - opening SYN
+     - insert in state ``V4_INIT``, or drop with ``REASON_SET_FULL``
+   * - new
+     - opening SYN from the IPv4 side
+     - park (``RESULT_PARK``)
+   * - retry
+     - any
+     - ``RESULT_RETRY`` carrying a drop with ``REASON_MISS``
+   * - any
+     - any other
+     - drop with ``REASON_MISS``
+
+An insert takes the lowest-numbered free way. It writes the tuple, valid, the
+state, ``last_seen = time_now``, the SYN's window scale on its own side and 15
+on the other. The sender's window record becomes ``end_seq = maxend = end`` and
+``maxwin = max(window, 1)``, and the other side's record is zero. The verdict
+is a forward with ``REASON_INSERTED`` and state before ``CLOSED``.
+
+In-window checks
+~~~~~~~~~~~~~~~~
+
+A hit first passes the window checks of G. van Rooij, "Real Stateful TCP Packet
+Filtering in IP Filter", and only an in-window packet moves the state machine.
+``S`` is the record of the sending side and ``R`` that of the other side.
+Sequence numbers compare in serial order (RFC 9293, "Transmission Control
+Protocol (TCP)"), so ``a <= b`` when ``b - a``, taken as a signed 32-bit number,
+is zero or positive.
+
+* ``end = seq + length + SYN + FIN`` (mod 2^32).
+* Scaling is on when both stored window scales differ from 15, counting the
+  scale that this packet's SYN records. The scaled window is the raw window for
+  a SYN or when scaling is off, and otherwise ``window << wscale`` of the
+  sender, as 32 bits.
+* ``ackv`` is the acknowledgment number when ACK is set and ``R.end_seq``
+  otherwise.
+* When ``S.maxwin`` is 0 (the side has not been seen) the packet is in window
+  and sets ``S.end_seq = S.maxend = end`` and ``S.maxwin = max(scaled, 1)``.
+* Otherwise it is in window when all four hold: ``seq <= S.maxend``,
+  ``end >= S.end_seq - R.maxwin``, ``ackv <= R.end_seq`` and
+  ``ackv >= R.end_seq - max(S.maxwin, 66000)``. It then raises ``S.end_seq`` to
+  ``end`` if ``end`` is later, and ``S.maxwin`` to the scaled window if that is
+  larger.
+* In both cases an in-window packet with ACK raises ``R.maxend`` to
+  ``ackv + max(scaled, 1)`` if that is later.
+* A SYN records its own side's window scale in the key word.
+
+An out-of-window packet is dropped with ``REASON_WINDOW`` and writes nothing,
+neither state nor time.
+
+TCP states
+~~~~~~~~~~
+
+The states and transitions follow RFC 6146, "Stateful NAT64: Network Address
+and Protocol Translation from IPv6 Clients to IPv4 Servers", section 3.5.2. An
+in-window packet sets ``last_seen = time_now`` and then applies the first of
+RST, SYN and FIN that its row names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Event
+     - Next state
+   * - ``V6_INIT``
+     - SYN from the IPv4 side
+     - ``ESTABLISHED``
+   * - ``V4_INIT``
+     - SYN from the IPv6 side
+     - ``ESTABLISHED``
+   * - ``ESTABLISHED``
+     - RST
+     - ``TRANS``
+   * - ``ESTABLISHED``
+     - FIN from the IPv4 side
+     - ``V4_FIN_RCV``
+   * - ``ESTABLISHED``
+     - FIN from the IPv6 side
+     - ``V6_FIN_RCV``
+   * - ``V4_FIN_RCV``
+     - FIN from the IPv6 side
+     - ``V6_V4_FIN_RCV``
+   * - ``V6_FIN_RCV``
+     - FIN from the IPv4 side
+     - ``V6_V4_FIN_RCV``
+   * - ``TRANS``
+     - any packet without RST
+     - ``ESTABLISHED``
+
+Every other event leaves the state as it is. ``V6_V4_FIN_RCV`` is left only by
+expiry. The verdict of a hit is a forward with ``REASON_SESSION``. The default
+timeouts follow the same section. At the reset tick period of 300,000,000
+cycles (0.25 s at 1.2 GHz) the established timeout of 29,760 ticks is 2 h 4 min,
+the transitory timeout of 960 ticks is 4 min and the SYN timeout of 24 ticks is
+6 s.
+
+Aging
+~~~~~
+
+The sweeper reads one set in every slot that no descriptor uses, taking the
+sets in turn, and invalidates every valid way of that set that has expired
+against the current ``time_now`` and timeouts. A slice accepts at most 2,047
+descriptor slots in a row, so the sweeper also gets a slot at least every
+4,096 cycles whatever the load. A whole sweep then takes at most about 1.05
+million cycles (0.9 ms), far below the 4.5 h in which the 16-bit time wraps at
+the reset tick period, so an expired session never looks fresh again.
+
+Slice pipeline
+--------------
+
+The banks are single-port, so a slice alternates read cycles and write cycles
+and starts at most one operation (a descriptor or a sweep) every two cycles. A
+descriptor reads all 12 banks at its set in a read cycle and writes both banks
+of the chosen way in a later write cycle. A hit always rewrites the key bank
+(state, last-seen time) and both state banks. A sweep writes only key banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - 0
+     - t - 1
+     - request register, slot scheduler
+   * - 1
+     - t
+     - bank read (address, chip enables)
+   * - 2
+     - t + 1
+     - read-data registers, tuple match and expiry of the held write
+   * - 3
+     - t + 2
+     - held write merged, forwarding from the slot ahead, four-way tuple
+       compare and expiry, hit, free ways, victim
+   * - 4
+     - t + 3
+     - state fields forwarded, way select, expiry correction, state machine,
+       window checks (first half)
+   * - 5
+     - t + 4
+     - window checks (second half), new session entry, result
+   * - 6
+     - t + 5
+     - bank write, result to the crossbar
+
+Two-cycle update rule
+~~~~~~~~~~~~~~~~~~~~~
+
+An operation started two cycles or more after another sees that operation's
+update, whatever the sessions and sets involved. A read in cycle ``t`` misses
+only the writes of cycles ``t + 1`` (the operation two slots ahead) and
+``t + 3`` (the operation one slot ahead). Both are forwarded, matched on set and
+way.
+
+* The last bank write is held for one more cycle. At stage 3 it replaces the
+  read data of every way it wrote in the same set.
+* The operation one slot ahead has chosen its way and decided on its insert by
+  the end of its stage 4. Its tuple, valid bit and way replace the read data in
+  the younger operation's stage 3 compare, free-way test and victim choice, so
+  an insert is seen by the next packet of any session in the set, and a sweep
+  deletion frees its way at once.
+* The window result of the operation one slot ahead is known only in its stage
+  5, which is the younger operation's stage 3. Stage 3 therefore takes that
+  way as live and computes its expiry both for the refreshed entry (the ahead
+  operation's time and new state) and for the stored one. Stage 4 selects with
+  the window result, and a way that turns out expired is removed from the hit
+  and returned to the free ways before the victim is chosen.
+* The state, time and window fields of the operation one slot ahead, leaving
+  its stage 5, replace the younger operation's data at the input of stage 4.
+
+The loop from stage 4 through stage 5 and back to stage 4 is the critical
+logic of the design. Sweep slots pass through the same forwarding and decide at
+stage 4.
+
+Hairpins and pending SYNs
+-------------------------
+
+A new descriptor from the IPv6 side whose remote address matches
+``POOL_PREFIX`` in its upper ``POOL_LENGTH`` bits is hairpinned, tested with the
+settings sampled at ingress. A pool length of 0 turns hairpinning off, and a
+length above 32 acts as 32. The outbound pass is looked up like any new
+descriptor. If its verdict would be a forward, the slice still writes the
+session update and sends ``RESULT_SECOND`` instead, which carries the
+descriptor with ``nat_addr`` and ``remote_addr`` exchanged, ``nat_port`` and
+``remote_port`` exchanged and ``dir = 1``. The recirculation unit queues it and feeds it through
+the recirculation lane of the ingress into the target slice's recirculation
+lane, and the second pass makes the verdict. If the outbound pass drops, it
+makes its own verdict, sends no second pass and returns its credit. A second
+pass never hairpins again, and a second-pass SYN that misses is inserted in
+state ``V4_INIT`` rather than parked, because its outbound pass has shown that
+the connection starts inside.
+
+A new opening SYN from the IPv4 side that misses is parked. The recirculation
+unit stores it in a free entry of the 16-entry pending table, records
+``time_now`` as its park time and sends a held verdict (``ACTION_HELD``,
+``REASON_PARKED``, states ``CLOSED``, no handle) at once. If the table is full
+it sends a drop with ``REASON_PENDING_FULL`` instead. An entry is retried only
+after its held verdict has left its verdict port, and then every
+``RETRY_INTERVAL`` cycles, with ``PASS_RETRY`` and its slot number. An entry
+with a retry in flight is neither retried nor expired. When the retry's result
+returns:
+
+* A verdict with a reason other than ``REASON_MISS`` (a hit, possibly dropped
+  for its window) goes to the entry's port and frees the entry.
+* A miss on an entry for which ``(time_now - park_time) mod 2^16`` has reached
+  ``TIMEOUT_SYN`` gives a reject (``ACTION_REJECT``, ``REASON_SYN_TIMEOUT``) and
+  frees the entry.
+* Any other miss restarts the retry interval.
+
+Every parked SYN therefore gets its held verdict first and then exactly one
+final verdict on the same port.
+
+Credits and queues
+------------------
+
+The crossbar reserves space in every result queue that a request's result may
+need before it raises ``req_valid``, so a slice result is never refused and
+the slice has no ``res_ready``. A new hairpinned descriptor needs a verdict
+entry and a recirculation entry, a new IPv4-side opening SYN needs both as well,
+a retry needs a recirculation entry, and everything else needs a verdict entry.
+The reservation the result did not use is released when the result leaves the
+slice.
+
+A new hairpinned descriptor is sent to a slice only while the crossbar holds a
+recirculation credit. There are eight credits, shared by all slices. A credit
+returns when its second pass enters a recirculation lane, or when the slice
+pulses ``recirc_credit`` because the outbound pass made its own verdict.
+The recirculation queue of ``nat_recirc`` holds one second pass for every
+credit (eight entries).
+
+Each slice has a recirculation lane of two entries that new descriptors never
+use. When both the lane and the new-descriptor queue hold a request that can
+start, the crossbar takes them in turn. Port 0 is written into a
+new-descriptor queue ahead of port 1 when both arrive in one cycle.
+
+The loop cannot deadlock, for these reasons:
+
+* Second passes and retries need no credit and never wait behind new
+  descriptors, because they have their own lane.
+* A second pass needs only a verdict entry, and verdict queues drain whenever
+  the verdict ports take transfers.
+* A retry needs a recirculation result entry. That entry can be held by a
+  second pass waiting for the recirculation queue, but the queue has an entry
+  for every credit and every second pass between its slice and its lane holds a
+  credit, so the queue always has room for it.
+* A park and a retry result end in the pending table or in a verdict, and the
+  table drops when it is full.
+
+The protocol model below checks this argument at its smallest size.
+
+Latency
+-------
+
+Without contention a descriptor that is not hairpinned takes 14 cycles from the
+edge on which ``descN_valid`` and ``descN_ready`` are both high to the edge on
+which its ``verdictN_valid`` rises. The limit is 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - ingress (input register, hash)
+     - 2
+   * - crossbar (queue, request register)
+     - 2
+   * - wait for a read slot
+     - 1
+   * - slice (stages 0 to 6)
+     - 7
+   * - verdict arbiter and output register
+     - 2
+   * - total
+     - 14
+
+A verdict arbiter built in two levels adds one cycle (15). A held verdict has
+the same budget. The slices retire ``SLICES / 2`` descriptors a cycle against
+two offered, so on evenly hashed sessions eight slices are limited by the two
+inputs (2,000 verdicts per 1,000 cycles). The goal of 1,900 is reached only
+because each slice has a result queue per verdict port, so a full queue for one
+port never stops the other port's verdicts.
+
+Sizes and margins
+-----------------
+
+Slice outline
+~~~~~~~~~~~~~
+
+The 256x128 macro measures 16.72 by 84.0 um and the 256x64 macro 16.72 by
+42.0 um, so the 12 macros of a slice cover 8 x 1,404.5 + 4 x 702.2 = 14,045 um2.
+With about 3,600 um2 of cells at the required 62% utilization the core is
+(14,045 + 3,600) / 0.62 = 28,460 um2, which at 1.6:1 is 213 by 133 um. The
+floorplan recomputes the outline from the synthesized netlist (scan flops and
+two hold buffers per macro input counted, 15% growth for taps, repair and clock
+cells) and never shrinks a channel below 7 um.
+
+The macros stand upright in one row along the north edge, ten columns wide:
+the eight 256x128 macros, and the four 256x64 macros stacked two high. Ten
+columns take 167.2 um, which leaves five pin channels of about 9.2 um between
+columns that face each other (one ``MY``, one ``R0``). A channel carries the pins
+of two macros (534, 276 of them inputs that need hold buffers). It holds about
+250 M3 and 190 M5 tracks, and the rest of the pins leave on M5 over the macros,
+which block only M1 to M4. The logic band below the macros is 133 - 84 = 49 um
+high.
+
+Top band
+~~~~~~~~
+
+The slices stand in two rows of four with 12 um channels. The band along the
+south edge holds ingress, crossbar and recirculation unit. Its height is set by
+the horizontal routing at the cut between the second and third slice columns.
+Descriptors enter at the west half of the south edge and verdicts leave at the
+east half, so the cut carries the three ingress lanes to the east slices
+(about 735 nets), the result queue heads of the west slices on their way to the
+verdict arbiters and the recirculation unit (about 2,250), and the shared
+signals, counters and scan, about 3,400 nets in all. A first count that left
+out the result queues gave about 1,850. M2, M4 and M6 give 64 horizontal tracks
+per um (pitches 36, 48 and 64 nm), of which about 36 are usable, so 3,400 nets
+need about 94 um. The band is 100 um and the die about 900 by 380 um.
+A verdict arbiter in two levels can shorten the cut at one cycle of latency.
+The north row's buses cross the south row on M7, which the slices leave free.
+These figures are estimates until the top's global route.
+
+IR budget
+~~~~~~~~~
+
+The requirement allows 3% static drop at 1.25 times power-virus power and 2% at
+any clock buffer. Static drop scales with current, so at virus power the limits
+are 2.4% and 1.6% over both levels. They are shared out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - At any cell
+     - At clock buffers
+   * - top grid (M8 and M9 mesh, band grid)
+     - 1.0% (7 mV)
+     - 1.0%
+   * - slice grid
+     - 1.4%
+     - 0.6%
+   * - total at virus power
+     - 2.4%
+     - 1.6%
+
+Sign-off judges the per-level limits of 1.0% and 1.4%, and a script of the
+project's own judges the clock buffers over both levels. The top's 7 mV are
+split again: 4 mV for the M8/M9 mesh and 3 mV for a specified grid from M7 to
+M1 over the south band, whose cells draw their current through it.
+
+At virus activity the block draws about 2 W/mm2 (the 96 SRAMs alone 310 mW).
+Bumps sit at a 50 um pitch alternating VDD and VSS, so each VDD bump feeds
+about 5,000 um2, or 10 mW, which is about 15 mA. For a load spread evenly
+around a bump, the peak drop in a mesh of sheet resistance ``Rs`` is about
+``I * Rs / (2 * pi) * (ln(r / r0) - 1/2)``, which is 0.25 ``I * Rs`` for a feed
+radius ``r`` of 40 um and a source radius ``r0`` of 5 um. 4 mV therefore needs
+about 1.1 ohm a square for each net, which the straps of each net reach by
+covering about 36% of M8 and of M9, with via arrays at every crossing and
+source points on the straps under each bump. The first IR run of the top grid
+includes the band's cell loads as well as the slices' power at their pins.
+
+Every macro is charged its specified power (3.0 mW for a 256x128, 1.8 mW for a
+256x64) whatever its simulated enables, because no run accesses more than 62.5%
+of macro-cycles (a descriptor reads 12 macros and writes 3 in two cycles). The
+SRAM Liberty gives about 3.23 mW per macro from clock-pin energy alone
+(1.345 pJ for each of the two clock edges of a cycle at 1.2 GHz), which is at
+or above those figures. All results
+that rest on the macro figures are estimates.
+
+Skew and port budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+Each slice builds its own tree with at most 60 ps of skew over its flip-flops.
+The top tree balances to the insertion delay in the slices' timing views, so
+skew across the hierarchy stays within 120 ps in flat timing. Slice ports are
+registered on both sides, and the slice budget gives 500 ps to the outside on
+each port against the mean clock arrival. Of those 500 ps, clock to output
+(about 50 ps), the skew across the hierarchy (120 ps) and the setup
+uncertainty (25 ps) leave the top about 300 ps for a crossing of up to 250 um
+on M7. The descriptor and verdict inputs arrive 330 ps into the cycle and the
+outputs must leave 375 ps before its end, so every data and valid input goes
+straight into a register and every stream output comes straight from one. A
+ready input only drives the load enable of its output register. AXI4-Lite pins
+get 830 ps on each side of the 1,666 ps ``cfg_clk`` period.
+
+The SRAM clock-to-data of 218 ps becomes 240 ps under the 10% derate applied
+to the typical-only macro views, so read data is registered right after the
+macro. Every macro input needs 50 ps of hold at every corner, which the SRAM
+clock pins (tapped ahead of the register tree) and a few buffers provide.
+
+Floorplan and clocking
+----------------------
+
+In the slice, the read-data registers and forwarding multiplexers sit in the
+logic band next to the channels, and the request and result logic next to the
+south edge. Every signal pin is on the south edge, facing the crossbar, in the
+order the top assigns. The grid has M1 and M2 rails, M5 straps across the
+macros (whose supply pins are M4 stripes) and M6 straps, which are the slice's
+supply pins. Signals use M1 to M6.
+
+The top places all slices ``R0``. The recirculation unit sits in the band next
+to the crossbar, and the register block and the reset logic at the band's west
+end next to the AXI4-Lite and test pins. The descriptor and verdict pins are on
+the south edge in the order given in the interface specification. M7 carries
+the via stacks from the mesh down to the slices' M6 straps. The mesh is
+denser over the south band and over each slice's logic band.
+
+Cells are LVT, with SLVT only where a path needs it (the stage 4 loop first),
+at most 32% of instances, and RVT for hold buffers where it serves. The
+``cfg_clk`` tree is balanced to the ``clk`` registers of the band. The SRAM clock
+pins are taken early on purpose and their skew is reported apart from the
+flip-flops'.
+
+Verification
+------------
+
+A SystemVerilog reference model at transaction level predicts every verdict,
+and the self-checking top-level testbench compares them. The slice is tested
+where it stands, inside the top. The testbench has 12 runs, chosen by
+``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``smoke``
+     - hash check value, slice spread, one connection, short traffic, counters
+   * - ``workload``
+     - both inputs full, evenly hashed sessions, verdict ports always ready,
+       printing ``FIGURE verdicts_per_kcycle N``, and the two-cycle update rule
+       at spacings of 2, 4 and 6 cycles and two SYNs to one set
+   * - ``latency``
+     - isolated descriptors, printing ``FIGURE verdict_latency_cycles N``
+       (the longest latency of a descriptor that is not hairpinned)
+   * - ``virus``
+     - both inputs full of hits that rewrite both banks, recirculation
+       saturated with hairpins, sweeper running (the activity for power and IR)
+   * - ``recirculation``
+     - long all-hairpin traffic
+   * - ``hairpin``
+     - hairpin connection through open, data and close, hairpinned misses,
+       drops and out-of-window segments, credits, pool settings
+   * - ``pending``
+     - parked SYNs, retries, expiry, full table, verdict ports held not-ready
+   * - ``reset_core``
+     - core reset in mid-traffic, the ready edge, discarded descriptors,
+       counter read in the first cycle after the clear
+   * - ``reset_cfg``
+     - register reset in mid-traffic, write in the first cycle after it
+   * - ``backpressure``
+     - verdict ports not ready at random and held not-ready one at a time
+   * - ``registers``
+     - reset values, access types, byte strobes, unmapped addresses, read and
+       write to one register in one cycle, counters, ``TIME_NOW``
+   * - ``directed``
+     - TCP states, miss rules, full sets, window checks, window scale,
+       timeouts, sweeper
+
+No run other than ``workload`` and ``latency`` prints those figures. Sign-off's
+power and IR checks use ``virus``. The tests named after design review findings
+and model counterexamples are listed in the design review table and below.
+
+Protocol models
+---------------
+
+Two Murphi models run under ``make model`` (rumur, one thread, five minutes
+each). Both pass. ``make -C model counterexamples`` undoes each fix in turn
+and requires every such model to fail.
+
+Message model
+~~~~~~~~~~~~~
+
+``model/messages.m`` holds the message protocol among ingress and crossbar, two
+slices, the recirculation unit and the pending table. Each slice has one
+credit, one-entry new-descriptor queues and lanes, one-entry result queues, and
+the slice finishes one request at a time. The recirculation queue has two
+entries and the pending table one. Three descriptors are accepted (two on port 0,
+one on port 1), each a plain packet, a hairpin or an IPv4 SYN, to either slice
+and with either target slice for a second pass. The slice chooses each outcome
+that the rules allow (forward or drop of an outbound pass, hit or park of a
+SYN, hit or miss of a retry), time may pass a pending entry's timeout at any
+point, and a verdict port may stay not ready for any time. A result that a
+state does not expect stops the model with an error. The model checks the following.
+
+* Ownership. Each accepted descriptor is in exactly one place (queue, lane,
+  slice, result queue, recirculation queue, pending entry without a retry in
+  flight, its retry, or its final verdict).
+* Data. A verdict leaves on its descriptor's port, a forward of a hairpin
+  comes from its second pass, and a reject is given only to a parked SYN.
+* Order. A parked SYN's held verdict leaves before its final verdict, and it
+  gets exactly one final verdict.
+* Credits are conserved and reservations never exceed a queue.
+* Deadlock. No reachable state is stuck, and from every reachable state a
+  state in which every descriptor has its final verdict can still be reached.
+
+The passing run explores 271,803 states in 18 s.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``model/pipeline.m`` clocks the slice pipeline cycle by cycle at two sets and
+two ways, with the alternation of read and write cycles, the held last write,
+the key and state forwarding from the operation one slot ahead, the expiry
+correction, sweep slots and inserts. Three sessions belong to set 0 and one to
+set 1, and each way may start out holding a session. Three descriptors (an
+opening SYN, an in-window packet or an out-of-window packet of any session)
+and one sweep of either set are started in any slots with any gaps, and
+``time_now`` advances by up to two ticks at any cycle, with a timeout of one
+tick. A sequential reference table, updated in start order, gives the expected
+result. The model checks that each operation's stage 3 view holds exactly the
+sessions that the reference holds live in that set, that a hit reads the
+reference's data and time, that the outcome (hit, window drop, insert, full
+set, miss) matches, that a session never matches or is written in two ways,
+and that an insert never overwrites a live session. The passing run explores
+8,750,817 states in about 150 s.
+
+What the models found
+~~~~~~~~~~~~~~~~~~~~~
+
+Undoing each fix gives a counterexample, which becomes a test of the
+testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix undone
+     - Counterexample
+     - Test
+   * - separate recirculation lane (R1)
+     - A hairpin on slice 1 whose second pass returns to slice 1 holds the
+       slice's only credit. A second hairpin for slice 1 waits for that credit
+       at the head of the new-descriptor queue, and the second pass waits for
+       room in the same queue.
+     - ``R1_second_pass_behind_new_descriptor``
+   * - retries after the held verdict (R6)
+     - An IPv4 SYN parks, and its retry starts while the held verdict waits
+       for port 0. The retry hits, and the final verdict leaves first.
+     - ``R6_final_before_held``
+   * - no expiry with a retry in flight (R6)
+     - A parked SYN times out and expires while its retry is in flight, so it
+       has a reject verdict and a retry at once.
+     - ``R6_retry_in_flight_at_expiry``
+   * - recirculation queue of one entry per credit
+     - With one entry for two credits, a retry in slice 0's lane waits for
+       slice 0's recirculation result entry, which holds a second pass waiting
+       for the full recirculation queue, whose head is a second pass for slice
+       0's lane.
+     - ``retry_behind_second_pass``
+   * - key forwarding from the slot ahead (R2)
+     - An opening SYN inserts, and a packet of the same session two cycles
+       later does not see the insert.
+     - ``R2_two_syns_one_set``, ``R2_packet_two_cycles_after_insert``
+   * - held last write (R3)
+     - An opening SYN inserts, and a packet of the same session started four
+       cycles later does not see the insert. The packet between them is out
+       of window and writes nothing.
+     - ``R3_spacing_with_sweeper_slots``, ``R3_packet_four_cycles_after_insert``
+   * - state forwarding at stage 4
+     - A packet two cycles after an insert hits the new way but reads the
+       bank's old data.
+     - ``two_cycle_update_rule``
+   * - expiry correction for the way ahead
+     - A session at the edge of its timeout is refreshed by a hit, the time
+       ticks, and the next packet two cycles later tests expiry against the
+       stored time and misses.
+     - ``refresh_at_timeout_edge``
+
+What had to be decided
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The recirculation queue holds a second pass for every credit. With fewer
+  entries the message model deadlocks.
+* The expiry of a way refreshed by the operation one slot ahead cannot be
+  taken from the stored time, and its window result arrives too late for a
+  plain compare. Stage 3 computes both expiries and stage 4 selects, as
+  described in the pipeline section.
+* A pending entry counts its held verdict as gone when the verdict port takes
+  it, not when the recirculation unit's queue lets it go, because the port can
+  stay not ready for any time.
+* A retry's result goes through the recirculation unit, never straight to a
+  verdict port, so that the entry is freed exactly once.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message model covers three descriptors, two slices, one credit per slice
+(the design shares eight), one-entry queues and a pending table of one entry.
+Four descriptors did not finish in five minutes. It reduces a slice to one
+request at a time with a free choice of lookup outcome, the ingress lanes and
+the verdict arbiters to any order, and time to one timeout event per entry. It
+does not check starvation, so the alternation between lane and queue is
+modelled but its fairness is covered by the testbench only.
+
+The pipeline model covers three descriptors and one sweep, two sets and two
+ways in place of 256 and four, one timeout value for all states, and an
+abstract session record (a count of updates and the last-seen time) in place
+of the TCP state and windows. Four descriptors did
+not finish in five minutes. The bank clear after reset, the counters and the
+results to the crossbar are not modelled.

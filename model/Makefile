@@ -1,0 +1,55 @@
+BUILD ?= ../build/model
+RUMUR ?= rumur
+CC ?= cc
+CFLAGS := -std=c11 -O2 -mcx16
+TIME_LIMIT := 300
+
+# one thread keeps the verifier within its share of the machine
+RUMUR_FLAGS := --threads 1 --deadlock-detection stuck
+
+.PHONY: all messages pipeline counterexamples clean
+
+all: messages pipeline
+
+messages pipeline: %: $(BUILD)/%
+	timeout $(TIME_LIMIT) $< > $(BUILD)/$@.log 2>&1 || { tail -n 40 $(BUILD)/$@.log; exit 1; }
+	grep -A 3 "^Status" $(BUILD)/$@.log
+	grep "states, " $(BUILD)/$@.log
+
+$(BUILD)/%: $(BUILD)/%.c
+	$(CC) $(CFLAGS) -o $@ $< -lpthread
+
+$(BUILD)/%.c: %.m | $(BUILD)
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(BUILD):
+	mkdir -p $@
+
+# Each line undoes one fix. Every such model must fail, and its trace is kept.
+FIXES_OFF := \
+  messages:SHARED_LANE=true:r1_shared_lane \
+  messages:RETRY_BEFORE_HELD=true:r6_retry_before_held \
+  messages:EXPIRE_IN_FLIGHT=true:r6_expire_in_flight \
+  messages:RECIRC_DEPTH=1:recirc_queue_below_credits \
+  pipeline:NO_KEY_FORWARD=true:r2_no_key_forward \
+  pipeline:NO_HELD_WRITE=true:r3_no_held_write \
+  pipeline:NO_STATE_FORWARD=true:no_state_forward \
+  pipeline:STALE_EXPIRY=true:stale_expiry_ahead
+
+counterexamples: | $(BUILD)
+	@for fix in $(FIXES_OFF); do \
+	  model=$${fix%%:*}; rest=$${fix#*:}; setting=$${rest%%:*}; name=$${rest#*:}; \
+	  constant=$${setting%%=*}; value=$${setting#*=}; \
+	  sed "s/^  $$constant: [^;]*;/  $$constant: $$value;/" $$model.m > $(BUILD)/$$name.m; \
+	  $(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$$name.c $(BUILD)/$$name.m || exit 1; \
+	  $(CC) $(CFLAGS) -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread || exit 1; \
+	  timeout $(TIME_LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$$name: no counterexample"; exit 1; fi; \
+	  if [ $$status -eq 124 ]; then echo "$$name: time limit"; exit 1; fi; \
+	  message=$$(grep -m 1 'violated' $(BUILD)/$$name.log); \
+	  [ -n "$$message" ] || message=$$(grep -A 2 'error trace for' $(BUILD)/$$name.log | sed -n 3p); \
+	  echo "$$name: $$message"; \
+	done
+
+clean:
+	rm -rf $(BUILD)
