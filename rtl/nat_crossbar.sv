@@ -1,0 +1,777 @@
+module nat_crossbar
+  import nat_pkg::*;
+#(
+  parameter int SLICES = 8,
+  parameter int CREDITS = 8
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  // shared signals to the slice columns
+  input  logic                      reset_trunk_n,
+  input  logic [15:0]               time_now,
+  input  logic [15:0]               timeout_est,
+  input  logic [15:0]               timeout_trans,
+  input  logic [6:0]                count_select,
+  output logic [31:0]               count_data,
+  output logic                      slice_rst_n [SLICES],
+  output logic [15:0]               slice_time_now [SLICES],
+  output logic [15:0]               slice_timeout_est [SLICES],
+  output logic [15:0]               slice_timeout_trans [SLICES],
+  output logic [2:0]                slice_count_select [SLICES],
+  input  logic [31:0]               slice_count_data [SLICES],
+
+  // ingress lanes
+  input  logic [2:0]                lane_valid,
+  input  slice_req_t                lane_req [3],
+  input  logic [2:0]                lane_needs_recirc,
+  input  logic [2:0]                lane_slice [3],
+  output logic [2:0]                lane_pop,
+
+  // slices
+  output logic                      req_valid [SLICES],
+  output slice_req_t                req_data [SLICES],
+  input  logic                      req_ready [SLICES],
+  input  logic                      res_valid [SLICES],
+  input  slice_res_t                res_data [SLICES],
+  input  logic                      recirc_credit [SLICES],
+
+  // recirculation unit
+  output logic                      result_valid,
+  output slice_res_t                result,
+  input  logic                      second_space,
+  input  logic [1:0]                verdict_space,
+  input  logic [1:0]                recirc_verdict_valid,
+  input  logic [VERDICT_BITS-1:0]   recirc_verdict_data [2],
+  input  logic [1:0]                recirc_verdict_held,
+  input  logic [3:0]                recirc_verdict_slot [2],
+  output logic [1:0]                recirc_verdict_pop,
+  output logic [1:0]                held_done,
+  output logic [3:0]                held_done_slot [2],
+
+  // events for the top counters
+  input  logic [1:0]                accepted,
+  input  logic                      held_event,
+  input  logic                      full_event,
+  input  logic                      expiry_event,
+  input  logic                      second_event,
+
+  // verdict ports
+  output logic [1:0]                verdict_valid,
+  output logic [VERDICT_BITS-1:0]   verdict_data [2],
+  input  logic [1:0]                verdict_ready,
+
+  output logic                      core_ready
+);
+
+  localparam int NEW_DEPTH = 2;
+  localparam int LANE_DEPTH = 2;
+  localparam int PORT_DEPTH = 4;
+  localparam int RESULT_DEPTH = 1;
+  localparam int FLIGHT_DEPTH = 16;
+  localparam int SOURCES = SLICES + 1;
+  localparam int ENTRY_BITS = 1 + SLICE_REQ_BITS;
+  localparam int NEW_ENTRY_BITS = 1 + ENTRY_BITS;
+  localparam int OUT_BITS = 1 + 4 + VERDICT_BITS;
+  localparam int NEW_COUNT_BITS = $clog2(NEW_DEPTH + 1);
+  localparam int LANE_COUNT_BITS = $clog2(LANE_DEPTH + 1);
+  localparam int PORT_COUNT_BITS = $clog2(PORT_DEPTH + 1);
+  localparam int RESULT_COUNT_BITS = $clog2(RESULT_DEPTH + 1);
+  localparam int CREDIT_BITS = $clog2(CREDITS + 1);
+
+  // first request after the last grant
+  function automatic logic [4:0] round_robin(input logic [31:0] requests, input int size, input logic [3:0] last);
+    logic       found;
+    logic [3:0] index;
+    int         candidate;
+    found = 1'b0;
+    index = 4'd0;
+    for (int i = 16; i >= 1; i--) begin
+      if (i <= size) begin
+        candidate = int'(last) + i;
+        if (candidate >= size) begin
+          candidate = candidate - size;
+        end
+        if (requests[candidate]) begin
+          found = 1'b1;
+          index = 4'(candidate);
+        end
+      end
+    end
+    return {found, index};
+  endfunction
+
+  // trunk stage of the shared signals
+  logic [15:0] time_now_q;
+  logic [15:0] timeout_est_q;
+  logic [15:0] timeout_trans_q;
+  logic [6:0]  count_select_q;
+
+  always_ff @(posedge clk) begin
+    time_now_q <= time_now;
+    timeout_est_q <= timeout_est;
+    timeout_trans_q <= timeout_trans;
+    count_select_q <= count_select;
+  end
+
+  // per-slice signals used across slices
+  logic [ENTRY_BITS-1:0]  lane_entry [3];
+  logic [SLICES-1:0]      lane0_go;
+  logic [SLICES-1:0]      lane1_go;
+  logic [SLICES-1:0]      lane2_go;
+  logic [SLICES-1:0]      second_entered;
+  logic [SLICES-1:0]      hairpin_wants;
+  logic [SLICES-1:0]      hairpin_grant;
+  logic [SLICES-1:0]      hairpin_loaded;
+  logic [SLICES-1:0]      credit_return;
+  logic [SLICES-1:0]      seen_ready;
+  logic [31:0]            count_column [SLICES];
+  logic [SOURCES-1:0]     port_source_valid [2];
+  logic [OUT_BITS-1:0]    port_source_data [2][SOURCES];
+  logic [SOURCES-1:0]     port_taken [2];
+  logic [SLICES-1:0]      recirc_source_valid;
+  slice_res_t             recirc_source_data [SLICES];
+  logic [SLICES-1:0]      recirc_taken;
+
+  for (genvar lane = 0; lane < 3; lane++) begin : g_lane_entry
+    assign lane_entry[lane] = {lane_needs_recirc[lane], lane_req[lane]};
+  end
+
+  // recirculation credits, granted a cycle ahead to one slice at a time
+  logic [CREDIT_BITS-1:0] credits;
+  logic [3:0]             credit_last;
+  logic [4:0]             credit_pick;
+  logic [CREDIT_BITS-1:0] credits_back;
+  logic                   grant_next;
+
+  assign credit_pick = round_robin(32'(hairpin_wants), SLICES, credit_last);
+
+  // the credit of a grant still open this cycle is held back
+  assign grant_next = credit_pick[4] && credits > CREDIT_BITS'(|hairpin_grant);
+
+  always_comb begin
+    credits_back = CREDIT_BITS'(|second_entered);
+    for (int i = 0; i < SLICES; i++) begin
+      credits_back = credits_back + CREDIT_BITS'(credit_return[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= CREDIT_BITS'(CREDITS);
+      credit_last <= 4'(SLICES - 1);
+      hairpin_grant <= '0;
+    end else begin
+      credits <= credits + credits_back - CREDIT_BITS'(|hairpin_loaded);
+      if (grant_next) begin
+        credit_last <= credit_pick[3:0];
+      end
+      for (int i = 0; i < SLICES; i++) begin
+        hairpin_grant[i] <= grant_next && credit_pick[3:0] == 4'(i);
+      end
+    end
+  end
+
+  assign lane_pop = {|lane2_go, |lane1_go, |lane0_go};
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_slice
+
+    // column stage of the shared signals
+    always_ff @(posedge clk) begin
+      slice_rst_n[k] <= reset_trunk_n;
+      slice_time_now[k] <= time_now_q;
+      slice_timeout_est[k] <= timeout_est_q;
+      slice_timeout_trans[k] <= timeout_trans_q;
+      slice_count_select[k] <= count_select_q[2:0];
+      count_column[k] <= slice_count_data[k];
+    end
+
+    logic                       column_valid;
+
+    // arrivals from the lanes
+    logic                       lane0_here;
+    logic                       lane1_here;
+    logic                       lane2_here;
+    logic                       paired;
+
+    assign lane0_here = lane_valid[0] && lane_slice[0] == 3'(k);
+    assign lane1_here = lane_valid[1] && lane_slice[1] == 3'(k);
+    assign lane2_here = lane_valid[2] && lane_slice[2] == 3'(k);
+
+    // a port 1 descriptor arriving with a port 0 descriptor of its set must start second
+    assign paired = lane0_here && lane1_here && lane_req[0].set == lane_req[1].set;
+
+    // space reserved in the result queues
+    logic [PORT_COUNT_BITS-1:0]   port_reserved [2];
+    logic [RESULT_COUNT_BITS-1:0] recirc_reserved;
+    logic [1:0]                   port_room;
+    logic                         recirc_room;
+
+    assign port_room[0] = port_reserved[0] < PORT_COUNT_BITS'(PORT_DEPTH);
+    assign port_room[1] = port_reserved[1] < PORT_COUNT_BITS'(PORT_DEPTH);
+    assign recirc_room = recirc_reserved < RESULT_COUNT_BITS'(RESULT_DEPTH);
+
+    // new-descriptor queues, one per port, so that a stopped verdict port holds back only its own
+    logic [1:0]                new_push;
+    logic [1:0]                new_pop;
+    logic [1:0]                new_bypass;
+    logic [1:0]                new_flag;
+    logic [1:0]                new_valid;
+    logic [1:0]                new_ready;
+    logic [1:0]                new_start;
+    logic [1:0]                new_hairpin;
+    logic [1:0]                new_queued;
+    logic [NEW_ENTRY_BITS-1:0] new_entry [2];
+    slice_req_t                new_req [2];
+    logic                      lane1_held;
+    logic [NEW_COUNT_BITS-1:0] partners;
+    logic                      request_free;
+    logic                      prefer_new;
+    logic                      prefer_port1;
+    logic                      pick0;
+    logic                      pick1;
+    logic                      new_go;
+    logic                      load_new;
+    logic                      load_lane;
+
+    assign request_free = !req_valid[k];
+
+    // port 1 waits behind a paired port 0 descriptor that cannot move
+    assign lane1_held = paired && !lane0_go[k];
+    assign new_flag[0] = paired && lane1_go[k];
+    assign new_flag[1] = paired;
+
+    for (genvar port = 0; port < 2; port++) begin : g_new
+      logic                      room;
+      logic [NEW_ENTRY_BITS-1:0] head;
+      logic [NEW_COUNT_BITS-1:0] count;
+
+      nat_fifo #(
+        .WIDTH (NEW_ENTRY_BITS),
+        .DEPTH (NEW_DEPTH)
+      ) u_queue (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .push      (new_push[port]),
+        .push_data ({new_flag[port], lane_entry[port]}),
+        .pop       (new_pop[port]),
+        .head      (head),
+        .count     (count)
+      );
+
+      assign room = count < NEW_COUNT_BITS'(NEW_DEPTH);
+      assign new_queued[port] = count != '0;
+      assign new_entry[port] = new_queued[port] ? head : {1'b0, lane_entry[port]};
+      assign new_req[port] = slice_req_t'(new_entry[port][SLICE_REQ_BITS-1:0]);
+      assign new_hairpin[port] = new_req[port].hairpin;
+
+      // a paired port 1 descriptor never takes the bypass
+      if (port == 0) begin : g_first
+        assign new_valid[port] = new_queued[port] || lane0_here;
+        assign new_ready[port] = port_room[port] && (!new_entry[port][ENTRY_BITS-1] || recirc_room);
+        assign lane0_go[k] = lane0_here && (new_bypass[port] || room);
+        assign new_push[port] = lane0_here && !new_bypass[port] && room;
+      end else begin : g_second
+        assign new_valid[port] = new_queued[port] || (lane1_here && !paired);
+        assign new_ready[port] = port_room[port] && (!new_entry[port][ENTRY_BITS-1] || recirc_room)
+                              && (!new_entry[port][NEW_ENTRY_BITS-1] || partners != '0);
+        assign lane1_go[k] = lane1_here && !lane1_held && (new_bypass[port] || room);
+        assign new_push[port] = lane1_here && !lane1_held && !new_bypass[port] && room;
+      end
+
+      assign new_start[port] = new_valid[port] && new_ready[port] && (!new_hairpin[port] || hairpin_grant[k]);
+      assign new_pop[port] = load_new && (port == 0 ? pick0 : pick1) && new_queued[port];
+      assign new_bypass[port] = load_new && (port == 0 ? pick0 : pick1) && !new_queued[port];
+    end
+
+    // two-entry recirculation lane
+    logic                       lane_push;
+    logic                       lane_pop_here;
+    logic [ENTRY_BITS-1:0]      lane_head;
+    logic [LANE_COUNT_BITS-1:0] lane_count;
+    slice_req_t                 lane_req_head;
+    logic                       lane_start;
+
+    assign lane_push = lane2_here && lane_count < LANE_COUNT_BITS'(LANE_DEPTH);
+    assign lane2_go[k] = lane_push;
+    assign second_entered[k] = lane_push && lane_req[2].pass == PASS_SECOND;
+
+    nat_fifo #(
+      .WIDTH (ENTRY_BITS),
+      .DEPTH (LANE_DEPTH)
+    ) u_recirc_lane (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .push      (lane_push),
+      .push_data (lane_entry[2]),
+      .pop       (lane_pop_here),
+      .head      (lane_head),
+      .count     (lane_count)
+    );
+
+    assign lane_req_head = slice_req_t'(lane_head[SLICE_REQ_BITS-1:0]);
+    assign lane_start = lane_count != '0
+                     && (lane_req_head.pass == PASS_RETRY || port_room[lane_req_head.port])
+                     && (!lane_head[ENTRY_BITS-1] || recirc_room);
+
+    // the ports take turns, and so do the lane and the new descriptors, when both can start
+    assign hairpin_wants[k] = request_free && !hairpin_grant[k]
+                           && |(new_valid & new_ready & new_hairpin);
+    assign pick1 = new_start[1] && (!new_start[0] || prefer_port1);
+    assign pick0 = new_start[0] && !pick1;
+    assign new_go = |new_start;
+    assign load_new = request_free && new_go && (!lane_start || prefer_new);
+    assign load_lane = request_free && lane_start && (!new_go || !prefer_new);
+    assign hairpin_loaded[k] = load_new && (pick1 ? new_hairpin[1] : new_hairpin[0]);
+    assign lane_pop_here = load_lane;
+
+    // paired port 0 descriptors started ahead of their port 1 partners
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        partners <= '0;
+        prefer_port1 <= 1'b0;
+      end else begin
+        partners <= partners
+                  + NEW_COUNT_BITS'(load_new && pick0
+                                    && (new_queued[0] ? new_entry[0][NEW_ENTRY_BITS-1] : new_flag[0]))
+                  - NEW_COUNT_BITS'(load_new && pick1 && new_entry[1][NEW_ENTRY_BITS-1]);
+        if (load_new) begin
+          prefer_port1 <= pick0;
+        end
+      end
+    end
+
+    // request register
+    slice_req_t  request;
+    slice_req_t  load_req;
+    logic        load_port;
+    logic        load_needs_port;
+    logic        load_needs_recirc;
+    logic        request_clk;
+
+    always_comb begin
+      if (load_lane) begin
+        load_req = lane_req_head;
+        load_needs_recirc = lane_head[ENTRY_BITS-1];
+      end else if (pick1) begin
+        load_req = new_req[1];
+        load_needs_recirc = new_entry[1][ENTRY_BITS-1];
+      end else begin
+        load_req = new_req[0];
+        load_needs_recirc = new_entry[0][ENTRY_BITS-1];
+      end
+    end
+
+    assign load_port = load_req.port;
+    assign load_needs_port = load_req.pass != PASS_RETRY;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        req_valid[k] <= 1'b0;
+        prefer_new <= 1'b1;
+      end else begin
+        req_valid[k] <= load_new || load_lane || (req_valid[k] && !req_ready[k]);
+        if (load_new) begin
+          prefer_new <= 1'b0;
+        end else if (load_lane) begin
+          prefer_new <= 1'b1;
+        end
+      end
+    end
+
+    clock_gate u_request_gate (
+      .clk       (clk),
+      .enable    (load_new || load_lane),
+      .scan_en   (scan_en),
+      .gated_clk (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      request <= load_req;
+    end
+
+    assign req_data[k] = request;
+
+    // slice readiness after the clear
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        seen_ready[k] <= 1'b0;
+      end else if (req_ready[k]) begin
+        seen_ready[k] <= 1'b1;
+      end
+    end
+
+    // requests in flight that reserved both a verdict and a recirculation entry
+    logic [FLIGHT_DEPTH-1:0]         flight_both;
+    logic [$clog2(FLIGHT_DEPTH)-1:0] flight_write;
+    logic [$clog2(FLIGHT_DEPTH)-1:0] flight_read;
+    logic                            result_both;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flight_write <= '0;
+        flight_read <= '0;
+      end else begin
+        if (load_new || load_lane) begin
+          flight_write <= flight_write + 1'b1;
+        end
+        if (column_valid) begin
+          flight_read <= flight_read + 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_new || load_lane) begin
+        flight_both[flight_write] <= load_needs_port && load_needs_recirc;
+      end
+    end
+
+    assign result_both = flight_both[flight_read];
+
+    // column register of the results, handle slice filled in
+    slice_res_t column_res;
+    slice_res_t filled_res;
+    verdict_t   filled_verdict;
+    logic       column_clk;
+
+    always_comb begin
+      filled_res = res_data[k];
+      filled_verdict = verdict_t'(res_data[k].payload[VERDICT_BITS-1:0]);
+      if (res_data[k].kind == RESULT_VERDICT || res_data[k].kind == RESULT_RETRY) begin
+        filled_verdict.handle_slice = 3'(k);
+        filled_res.payload[VERDICT_BITS-1:0] = filled_verdict;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        column_valid <= 1'b0;
+        credit_return[k] <= 1'b0;
+      end else begin
+        column_valid <= res_valid[k];
+        credit_return[k] <= recirc_credit[k];
+      end
+    end
+
+    clock_gate u_column_gate (
+      .clk       (clk),
+      .enable    (res_valid[k]),
+      .scan_en   (scan_en),
+      .gated_clk (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      column_res <= filled_res;
+    end
+
+    // result queues behind the column register, which the arbiters can also take from
+    logic [1:0] column_to_port;
+    logic       column_to_recirc;
+    logic [1:0] release_port;
+    logic       release_recirc;
+
+    assign column_to_port[0] = column_valid && column_res.kind == RESULT_VERDICT && column_res.port == 1'b0;
+    assign column_to_port[1] = column_valid && column_res.kind == RESULT_VERDICT && column_res.port == 1'b1;
+    assign column_to_recirc = column_valid && column_res.kind != RESULT_VERDICT;
+    assign release_recirc = column_valid && result_both && column_res.kind == RESULT_VERDICT;
+    assign release_port[0] = column_valid && result_both && column_res.kind != RESULT_VERDICT
+                          && column_res.port == 1'b0;
+    assign release_port[1] = column_valid && result_both && column_res.kind != RESULT_VERDICT
+                          && column_res.port == 1'b1;
+
+    for (genvar port = 0; port < 2; port++) begin : g_port_queue
+      logic                       push;
+      logic                       pop;
+      logic [VERDICT_BITS-1:0]    head;
+      logic [PORT_COUNT_BITS-1:0] count;
+      logic                       taken;
+
+      assign taken = port_taken[port][k];
+      assign pop = taken && count != '0;
+      assign push = column_to_port[port] && !(taken && count == '0);
+
+      nat_fifo #(
+        .WIDTH (VERDICT_BITS),
+        .DEPTH (PORT_DEPTH)
+      ) u_queue (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .push      (push),
+        .push_data (column_res.payload[VERDICT_BITS-1:0]),
+        .pop       (pop),
+        .head      (head),
+        .count     (count)
+      );
+
+      assign port_source_valid[port][k] = count != '0 || column_to_port[port];
+      assign port_source_data[port][k] = {1'b0, 4'd0,
+                                          (count != '0) ? head : column_res.payload[VERDICT_BITS-1:0]};
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          port_reserved[port] <= '0;
+        end else begin
+          port_reserved[port] <= port_reserved[port]
+                               + PORT_COUNT_BITS'((load_new || load_lane) && load_needs_port
+                                                  && load_port == 1'(port))
+                               - PORT_COUNT_BITS'(taken)
+                               - PORT_COUNT_BITS'(release_port[port]);
+        end
+      end
+    end
+
+    logic                         recirc_push;
+    logic                         recirc_pop;
+    slice_res_t                   recirc_head;
+    logic [RESULT_COUNT_BITS-1:0] recirc_count;
+    slice_res_t                   recirc_front;
+
+    assign recirc_pop = recirc_taken[k] && recirc_count != '0;
+    assign recirc_push = column_to_recirc && !(recirc_taken[k] && recirc_count == '0);
+
+    nat_fifo #(
+      .WIDTH (SLICE_RES_BITS),
+      .DEPTH (RESULT_DEPTH)
+    ) u_recirc_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .push      (recirc_push),
+      .push_data (column_res),
+      .pop       (recirc_pop),
+      .head      (recirc_head),
+      .count     (recirc_count)
+    );
+
+    // offered only when the recirculation unit has room for its kind
+    assign recirc_front = (recirc_count != '0) ? recirc_head : column_res;
+    assign recirc_source_data[k] = recirc_front;
+    assign recirc_source_valid[k] = (recirc_count != '0 || column_to_recirc)
+                                 && (recirc_front.kind == RESULT_SECOND ? second_space
+                                                                        : verdict_space[recirc_front.port]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        recirc_reserved <= '0;
+      end else begin
+        recirc_reserved <= recirc_reserved
+                         + RESULT_COUNT_BITS'((load_new || load_lane) && load_needs_recirc)
+                         - RESULT_COUNT_BITS'(recirc_taken[k])
+                         - RESULT_COUNT_BITS'(release_recirc);
+      end
+    end
+  end
+
+  // all slices have finished their clear
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= &seen_ready;
+    end
+  end
+
+  // results for the recirculation unit, registered on the way
+  logic [3:0] recirc_last;
+  logic [4:0] recirc_pick;
+  slice_res_t recirc_chosen;
+  logic       result_clk;
+
+  assign recirc_pick = round_robin(32'(recirc_source_valid), SLICES, recirc_last);
+
+  always_comb begin
+    recirc_chosen = recirc_source_data[0];
+    for (int i = 0; i < SLICES; i++) begin
+      recirc_taken[i] = recirc_pick[4] && recirc_pick[3:0] == 4'(i);
+      if (recirc_pick[3:0] == 4'(i)) begin
+        recirc_chosen = recirc_source_data[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recirc_last <= 4'(SLICES - 1);
+      result_valid <= 1'b0;
+    end else begin
+      if (recirc_pick[4]) begin
+        recirc_last <= recirc_pick[3:0];
+      end
+      result_valid <= recirc_pick[4];
+    end
+  end
+
+  clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (recirc_pick[4]),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result <= recirc_chosen;
+  end
+
+  // verdict ports
+  logic [1:0] transfer;
+  logic [1:0] held_transfer;
+  logic [3:0] held_slot [2];
+
+  for (genvar port = 0; port < 2; port++) begin : g_verdict
+    logic [3:0]          last;
+    logic [4:0]          pick;
+    logic                push;
+    logic [1:0]          buffer_count;
+    logic                buffer_read;
+    logic                buffer_write;
+    logic [OUT_BITS-1:0] buffer [2];
+    logic [OUT_BITS-1:0] chosen;
+    logic                consumed;
+    logic                head_valid;
+    logic [OUT_BITS-1:0] head;
+    logic                load;
+    logic                out_held;
+    logic [3:0]          out_slot;
+    logic [VERDICT_BITS-1:0] out_data;
+    logic                out_clk;
+
+    assign port_source_valid[port][SLICES] = recirc_verdict_valid[port];
+    assign port_source_data[port][SLICES] = {recirc_verdict_held[port], recirc_verdict_slot[port],
+                                             recirc_verdict_data[port]};
+
+    // the buffer pops one cycle late, so its room counts the entry just consumed
+    assign pick = round_robin(32'(port_source_valid[port]), SOURCES, last);
+
+    always_comb begin
+      chosen = port_source_data[port][0];
+      for (int i = 1; i < SOURCES; i++) begin
+        if (pick[3:0] == 4'(i)) begin
+          chosen = port_source_data[port][i];
+        end
+      end
+    end
+    assign push = pick[4] && (buffer_count != 2'd2 || consumed);
+
+    always_comb begin
+      for (int i = 0; i < SOURCES; i++) begin
+        port_taken[port][i] = push && pick[3:0] == 4'(i);
+      end
+    end
+
+    assign recirc_verdict_pop[port] = port_taken[port][SLICES];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        last <= 4'(SLICES);
+        buffer_count <= 2'd0;
+        buffer_read <= 1'b0;
+        buffer_write <= 1'b0;
+      end else begin
+        if (push) begin
+          last <= pick[3:0];
+          buffer_write <= !buffer_write;
+        end
+        buffer_read <= buffer_read ^ consumed;
+        buffer_count <= buffer_count + 2'(push) - 2'(consumed);
+      end
+    end
+
+    for (genvar entry = 0; entry < 2; entry++) begin : g_buffer
+      logic                entry_clk;
+      logic [OUT_BITS-1:0] word;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (push && buffer_write == 1'(entry)),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        word <= chosen;
+      end
+
+      assign buffer[entry] = word;
+    end
+
+    assign head_valid = buffer_count == 2'd2 || (buffer_count == 2'd1 && !consumed);
+    assign head = buffer[buffer_read ^ consumed];
+
+    // output register, loaded while the port is ready or empty
+    assign load = verdict_ready[port] || !verdict_valid[port];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        verdict_valid[port] <= 1'b0;
+        consumed <= 1'b0;
+        transfer[port] <= 1'b0;
+        held_transfer[port] <= 1'b0;
+      end else begin
+        if (load) begin
+          verdict_valid[port] <= head_valid;
+        end
+        consumed <= load && head_valid;
+        transfer[port] <= verdict_ready[port] && verdict_valid[port];
+        held_transfer[port] <= verdict_ready[port] && verdict_valid[port] && out_held;
+      end
+    end
+
+    clock_gate u_out_gate (
+      .clk       (clk),
+      .enable    (load && head_valid),
+      .scan_en   (scan_en),
+      .gated_clk (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_held <= head[OUT_BITS-1];
+      out_slot <= head[VERDICT_BITS+3:VERDICT_BITS];
+      out_data <= head[VERDICT_BITS-1:0];
+    end
+
+    assign verdict_data[port] = out_data;
+
+    always_ff @(posedge clk) begin
+      held_slot[port] <= out_slot;
+    end
+  end
+
+  // a held verdict has left its port, so retries of its entry may start
+  assign held_done = held_transfer;
+  assign held_done_slot = held_slot;
+
+  // top counters
+  logic [7:0]  count_event;
+  logic [31:0] counter [8];
+
+  assign count_event = {second_event, expiry_event, full_event, held_event,
+                        transfer[1], transfer[0], accepted[1], accepted[0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        counter[i] <= 32'h0;
+      end
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        counter[i] <= counter[i] + 32'(count_event[i]);
+      end
+    end
+  end
+
+  // counter read-out
+  always_ff @(posedge clk) begin
+    count_data <= counter[count_select_q[2:0]];
+    for (int i = 0; i < SLICES; i++) begin
+      if (count_select_q[6] && count_select_q[5:3] == 3'(i)) begin
+        count_data <= count_column[i];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,64 @@
+module nat_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  input  logic                       pop,
+  output logic [WIDTH-1:0]           head,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [COUNT_BITS-1:0] write_slot;
+  logic [WIDTH-1:0]      words [DEPTH];
+
+  // entries move toward the head, so the head comes straight from a register
+  assign write_slot = count - COUNT_BITS'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic             shift;
+    logic             write;
+    logic             word_clk;
+    logic [WIDTH-1:0] word;
+    logic [WIDTH-1:0] behind;
+
+    // the last entry never shifts
+    if (i + 1 < DEPTH) begin : g_shift
+      assign shift = pop && COUNT_BITS'(i + 1) < count;
+      assign behind = words[i+1];
+    end else begin : g_last
+      assign shift = 1'b0;
+      assign behind = push_data;
+    end
+    assign write = push && write_slot == COUNT_BITS'(i);
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (shift || write),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= write ? push_data : behind;
+    end
+
+    assign words[i] = word;
+  end
+
+  assign head = words[0];
+
+endmodule

@@ -1,0 +1,355 @@
+module nat_recirc
+  import nat_pkg::*;
+#(
+  parameter int SECOND_DEPTH = 8
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic [15:0]             time_now,
+  input  logic [15:0]             timeout_syn,
+  input  logic [15:0]             retry_interval,
+
+  input  logic                    result_valid,
+  input  slice_res_t              result,
+  output logic                    second_space,
+  output logic [1:0]              verdict_space,
+
+  output logic                    lane_valid,
+  output slice_req_t              lane_req,
+  input  logic                    lane_ready,
+
+  output logic [1:0]              verdict_valid,
+  output logic [VERDICT_BITS-1:0] verdict_data [2],
+  output logic [1:0]              verdict_held,
+  output logic [3:0]              verdict_slot [2],
+  input  logic [1:0]              verdict_pop,
+
+  input  logic [1:0]              held_done,
+  input  logic [3:0]              held_done_slot [2],
+
+  output logic                    held_event,
+  output logic                    full_event,
+  output logic                    expiry_event,
+  output logic                    second_event
+);
+
+  localparam int ENTRIES = 16;
+  localparam int VERDICT_DEPTH = 2;
+  localparam int SECOND_COUNT_BITS = $clog2(SECOND_DEPTH + 1);
+  localparam int VERDICT_COUNT_BITS = $clog2(VERDICT_DEPTH + 1);
+  localparam int QUEUED_BITS = 1 + 4 + VERDICT_BITS;
+
+  // result decode
+  logic       take_second;
+  logic       take_park;
+  logic       take_retry;
+  verdict_t   retry_verdict;
+  logic       retry_final;
+  logic       retry_expired;
+
+  assign take_second = result_valid && result.kind == RESULT_SECOND;
+  assign take_park = result_valid && result.kind == RESULT_PARK;
+  assign take_retry = result_valid && result.kind == RESULT_RETRY;
+  assign retry_verdict = verdict_t'(result.payload[VERDICT_BITS-1:0]);
+
+  // pending table state
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_port;
+  logic [ENTRIES-1:0] entry_released;
+  logic [ENTRIES-1:0] entry_in_flight;
+  logic [ENTRIES-1:0] entry_due;
+  logic [15:0]        entry_park_time [ENTRIES];
+  logic [15:0]        entry_timer [ENTRIES];
+  desc_t              entry_desc [ENTRIES];
+
+  // free entry for a park
+  logic       free_found;
+  logic [3:0] free_slot;
+
+  always_comb begin
+    free_found = 1'b0;
+    free_slot = 4'd0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        free_found = 1'b1;
+        free_slot = 4'(i);
+      end
+    end
+  end
+
+  // expiry flags are kept two cycles ahead, out of the result path
+  logic [15:0]        time_now_q;
+  logic [15:0]        timeout_syn_q;
+  logic [15:0]        entry_age [ENTRIES];
+  logic [ENTRIES-1:0] entry_expired;
+
+  always_ff @(posedge clk) begin
+    time_now_q <= time_now;
+    timeout_syn_q <= timeout_syn;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_age[i] <= time_now_q - entry_park_time[i];
+      entry_expired[i] <= entry_age[i] >= timeout_syn_q;
+    end
+  end
+
+  assign retry_final = retry_verdict.reason != REASON_MISS;
+  assign retry_expired = entry_expired[result.slot];
+
+  // verdicts made here
+  verdict_t   park_verdict;
+  verdict_t   made_verdict;
+  logic       made_valid;
+  logic       made_held;
+  desc_t      park_desc;
+
+  assign park_desc = desc_t'(result.payload);
+
+  always_comb begin
+    park_verdict = '0;
+    park_verdict.tag = park_desc.tag;
+    park_verdict.tuple = desc_tuple(park_desc);
+    park_verdict.state_before = STATE_CLOSED;
+    park_verdict.state_after = STATE_CLOSED;
+    if (free_found) begin
+      park_verdict.action = ACTION_HELD;
+      park_verdict.reason = REASON_PARKED;
+    end else begin
+      park_verdict.action = ACTION_DROP;
+      park_verdict.reason = REASON_PENDING_FULL;
+    end
+  end
+
+  always_comb begin
+    made_valid = take_park || (take_retry && (retry_final || retry_expired));
+    made_held = take_park && free_found;
+    if (take_park) begin
+      made_verdict = park_verdict;
+    end else if (retry_final) begin
+      made_verdict = retry_verdict;
+    end else begin
+      made_verdict = '0;
+      made_verdict.tag = retry_verdict.tag;
+      made_verdict.tuple = retry_verdict.tuple;
+      made_verdict.action = ACTION_REJECT;
+      made_verdict.reason = REASON_SYN_TIMEOUT;
+      made_verdict.state_before = STATE_CLOSED;
+      made_verdict.state_after = STATE_CLOSED;
+    end
+  end
+
+  // verdict queues, one per port
+  logic [VERDICT_COUNT_BITS-1:0] verdict_count [2];
+
+  // the arbiter can take a new verdict before it is queued
+  for (genvar port = 0; port < 2; port++) begin : g_verdict
+    logic                   made_here;
+    logic                   push;
+    logic [QUEUED_BITS-1:0] made_entry;
+    logic [QUEUED_BITS-1:0] head;
+
+    assign made_here = made_valid && result.port == 1'(port);
+    assign made_entry = {made_held, take_park ? free_slot : result.slot, made_verdict};
+    assign push = made_here && !(verdict_pop[port] && verdict_count[port] == '0);
+
+    nat_fifo #(
+      .WIDTH (QUEUED_BITS),
+      .DEPTH (VERDICT_DEPTH)
+    ) u_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .push      (push),
+      .push_data (made_entry),
+      .pop       (verdict_pop[port] && verdict_count[port] != '0),
+      .head      (head),
+      .count     (verdict_count[port])
+    );
+
+    assign verdict_valid[port] = verdict_count[port] != '0 || made_here;
+    assign verdict_held[port] = (verdict_count[port] != '0) ? head[QUEUED_BITS-1] : made_entry[QUEUED_BITS-1];
+    assign verdict_slot[port] = (verdict_count[port] != '0) ? head[VERDICT_BITS+3:VERDICT_BITS]
+                                                            : made_entry[VERDICT_BITS+3:VERDICT_BITS];
+    assign verdict_data[port] = (verdict_count[port] != '0) ? head[VERDICT_BITS-1:0]
+                                                            : made_entry[VERDICT_BITS-1:0];
+
+    // room also for the result waiting in the input register
+    assign verdict_space[port] = verdict_count[port]
+                               + VERDICT_COUNT_BITS'(result_valid && result.kind != RESULT_SECOND
+                                                     && result.port == 1'(port))
+                               < VERDICT_COUNT_BITS'(VERDICT_DEPTH);
+  end
+
+  // second passes
+  logic [SECOND_COUNT_BITS-1:0] second_count;
+  logic [DESC_BITS:0]           second_head;
+  logic                         second_pop;
+
+  nat_fifo #(
+    .WIDTH (DESC_BITS + 1),
+    .DEPTH (SECOND_DEPTH)
+  ) u_second_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (take_second),
+    .push_data ({result.port, result.payload}),
+    .pop       (second_pop),
+    .head      (second_head),
+    .count     (second_count)
+  );
+
+  assign second_space = second_count + SECOND_COUNT_BITS'(take_second) < SECOND_COUNT_BITS'(SECOND_DEPTH);
+
+  // retry choice, round robin over due entries
+  logic [3:0] retry_last;
+  logic       retry_found;
+  logic [3:0] retry_slot;
+
+  always_comb begin
+    retry_found = 1'b0;
+    retry_slot = 4'd0;
+    for (int i = ENTRIES; i >= 1; i--) begin
+      if (entry_due[4'(retry_last + 4'(i))]) begin
+        retry_found = 1'b1;
+        retry_slot = 4'(retry_last + 4'(i));
+      end
+    end
+  end
+
+  // lane to the ingress, taking second passes and retries in turn
+  logic prefer_retry;
+  logic send_second;
+  logic send_retry;
+
+  assign lane_valid = second_count != '0 || retry_found;
+  assign send_second = second_count != '0 && !(retry_found && prefer_retry);
+  assign second_pop = lane_ready && send_second;
+  assign send_retry = lane_ready && !send_second && retry_found;
+
+  always_comb begin
+    lane_req = '0;
+    if (send_second) begin
+      lane_req.pass = PASS_SECOND;
+      lane_req.port = second_head[DESC_BITS];
+      lane_req.desc = desc_t'(second_head[DESC_BITS-1:0]);
+    end else begin
+      lane_req.pass = PASS_RETRY;
+      lane_req.slot = retry_slot;
+      lane_req.port = entry_port[retry_slot];
+      lane_req.desc = entry_desc[retry_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer_retry <= 1'b0;
+      retry_last <= 4'd15;
+    end else begin
+      if (second_pop) begin
+        prefer_retry <= 1'b1;
+      end else if (send_retry) begin
+        prefer_retry <= 1'b0;
+      end
+      if (send_retry) begin
+        retry_last <= retry_slot;
+      end
+    end
+  end
+
+  // pending entries
+  logic [15:0] interval;
+
+  assign interval = (retry_interval == 16'h0) ? 16'h1 : retry_interval;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic park_here;
+    logic retry_here;
+    logic released_here;
+    logic entry_clk;
+
+    assign released_here = (held_done[0] && held_done_slot[0] == 4'(i))
+                        || (held_done[1] && held_done_slot[1] == 4'(i));
+
+    assign park_here = take_park && free_found && free_slot == 4'(i);
+    assign retry_here = take_retry && result.slot == 4'(i);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[i] <= 1'b0;
+        entry_released[i] <= 1'b0;
+        entry_in_flight[i] <= 1'b0;
+        entry_due[i] <= 1'b0;
+      end else begin
+        if (park_here) begin
+          entry_valid[i] <= 1'b1;
+          entry_released[i] <= 1'b0;
+          entry_in_flight[i] <= 1'b0;
+          entry_due[i] <= 1'b0;
+        end else if (retry_here && (retry_final || retry_expired)) begin
+          entry_valid[i] <= 1'b0;
+          entry_in_flight[i] <= 1'b0;
+        end else if (retry_here) begin
+          entry_in_flight[i] <= 1'b0;
+        end else if (send_retry && retry_slot == 4'(i)) begin
+          entry_due[i] <= 1'b0;
+          entry_in_flight[i] <= 1'b1;
+        end else if (released_here) begin
+          entry_released[i] <= 1'b1;
+        end else if (entry_valid[i] && entry_released[i] && !entry_in_flight[i]
+                     && !entry_due[i] && entry_timer[i] == 16'h1) begin
+          entry_due[i] <= 1'b1;
+        end
+      end
+    end
+
+    // retry interval timer, restarted by the release and by every missed retry
+    always_ff @(posedge clk) begin
+      if (released_here || (retry_here && !retry_final)) begin
+        entry_timer[i] <= interval;
+      end else if (entry_timer[i] != 16'h1) begin
+        entry_timer[i] <= entry_timer[i] - 16'h1;
+      end
+    end
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (park_here),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic        port;
+    logic [15:0] park_time;
+    desc_t       parked;
+
+    always_ff @(posedge entry_clk) begin
+      port <= result.port;
+      park_time <= time_now_q;
+      parked <= park_desc;
+    end
+
+    assign entry_port[i] = port;
+    assign entry_park_time[i] = park_time;
+    assign entry_desc[i] = parked;
+  end
+
+  // events for the top counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_event <= 1'b0;
+      full_event <= 1'b0;
+      expiry_event <= 1'b0;
+      second_event <= 1'b0;
+    end else begin
+      held_event <= take_park && free_found;
+      full_event <= take_park && !free_found;
+      expiry_event <= take_retry && !retry_final && retry_expired;
+      second_event <= take_second;
+    end
+  end
+
+endmodule
