@@ -82,9 +82,9 @@ foreach bterm [$block getBTerms] {
 }
 set chains [lsort -integer $chains]
 
-# scan flops still open at their scan input, by clock and then west to east,
-# so that a chain changes clock at most once
-set flops {}
+# scan flops still open at their scan input, grouped by the clock port
+# behind them, west to east within a group
+set groups {}
 set ports {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
@@ -92,30 +92,53 @@ foreach inst [$block getInsts] {
     if {![dict exists $ports $clock]} {
       dict set ports $clock [clock_port $clock]
     }
-    lappend flops [list [dict get $ports $clock] [lindex [centre $inst] 0] $inst]
+    dict lappend groups [dict get $ports $clock] [list [lindex [centre $inst] 0] $inst]
   }
 }
-set flops [lsort -index 0 [lsort -integer -index 1 $flops]]
+
+# each clock gets chains of its own in proportion to its flops, at least one,
+# so that no chain crosses between clocks. The largest group takes what is left.
+set count [llength $chains]
+set total 0
+dict for {clock members} $groups {
+  incr total [llength $members]
+}
+set shares {}
+set given 0
+set largest ""
+dict for {clock members} $groups {
+  set share [expr {max(1, int(round(double($count) * [llength $members] / $total)))}]
+  dict set shares $clock $share
+  incr given $share
+  if {$largest eq "" || [llength $members] > [llength [dict get $groups $largest]]} {
+    set largest $clock
+  }
+}
+dict set shares $largest [expr {[dict get $shares $largest] + $count - $given}]
+
+# strips of equal size within each clock, in chain order
+set strips {}
+dict for {clock members} $groups {
+  set members [lsort -integer -index 0 $members]
+  set share [dict get $shares $clock]
+  set position 0
+  for {set part 0} {$part < $share} {incr part} {
+    set size [expr {([llength $members] - $position) / ($share - $part)}]
+    lappend strips [lmap entry [lrange $members $position [expr {$position + $size - 1}]] { lindex $entry 1 }]
+    incr position $size
+  }
+}
 
 # each chain takes one strip, up its west half and down its east half, so
 # that it starts and ends near the south edge
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {5 * $dbu}]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
-set count [llength $chains]
-set total [llength $flops]
-set position 0
-foreach chain $chains {
-  set size [expr {($total - $position) / ($count - [lsearch $chains $chain])}]
-  set strip [lrange $flops $position [expr {$position + $size - 1}]]
-  incr position $size
-  set ordered {}
-  foreach clock [lsort -unique [lmap entry $strip { lindex $entry 0 }]] {
-    set part [lmap entry $strip { expr {[lindex $entry 0] eq $clock ? [lindex $entry 2] : [continue]} }]
-    set half [expr {[llength $part] / 2}]
-    lappend ordered {*}[serpentine [lrange $part 0 [expr {$half - 1}]] $band 1]
-    lappend ordered {*}[serpentine [lrange $part $half end] $band 0]
-  }
+foreach chain $chains strip $strips {
+  set size [llength $strip]
+  set half [expr {$size / 2}]
+  set ordered [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 1]
+  lappend ordered {*}[serpentine [lrange $strip $half end] $band 0]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]

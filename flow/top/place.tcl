@@ -1,0 +1,55 @@
+read_db $::env(RESULTS_DIR)/pins.odb
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG*}
+set common [file join [file dirname [info script]] .. common]
+
+# scan flops in place of plain ones
+source $common/scan_swap.tcl
+global_connect
+
+# Logic stays in the band. The rows above it, in the channel between the slice rows, are
+# blocked while the cells are spread and then left to the repeaters of the north row's pins.
+set block [ord::get_db_block]
+set band_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "nat_slice"} {
+    set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
+  }
+}
+set core [$block getCoreArea]
+set channel [odb::dbBlockage_create $block [$core xMin] $band_top [$core xMax] [$core yMax]]
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+odb::dbBlockage_destroy $channel
+
+# the top's own 16 chains by location; the slices' chains already run from port to port
+source $common/scan_stitch.tcl
+global_connect
+
+# scan_en and test_mode are held by case analysis here, yet need their trees
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+# timing at ss
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock -fields {slew capacitance fanout input_pin} > $::env(REPORTS_DIR)/placed_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $::env(REPORTS_DIR)/placed_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/placed_drv.rpt
+report_wns
+report_tns
+report_worst_slack -max
+report_design_area
+report_design_area > $::env(REPORTS_DIR)/placed_area.rpt
+
+write_db $::env(RESULTS_DIR)/placed.odb
+write_def $::env(RESULTS_DIR)/placed.def
