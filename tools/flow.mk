@@ -49,7 +49,7 @@ SDC_nat_top := constraints/nat_top_func.sdc
 LEFS_nat_top := $(if $(SLICE_VIEWS),$(BUILD_DIR)/nat_slice/nat_slice.lef)
 LIBS_nat_top := $(if $(SLICE_VIEWS),$(SLICE_VIEW))
 BOXES_nat_top := nat_slice
-DENSITY_nat_top := 0.6
+DENSITY_nat_top := 0.45
 
 # a stamp holds a file's checksum and is rewritten only when that changes,
 # so stages follow content, not dates
@@ -70,21 +70,26 @@ run_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD_DIR)/$(1) REPORTS_DIR=$(BUILD_DIR
 define level_rules
 $(BUILD_DIR)/$(1)/synth.v: $$(call stamps,tools/synth.tcl $(RTL_$(1)) $(SDC_$(1)) $(LIBS_$(1)))
 	@mkdir -p $$(@D)
-	$(run_env) VERILOG_FILES="$(RTL_$(1))" MACRO_LIBS="$(LIBS_$(1))" SYNTH_BLACKBOXES="$(BOXES_$(1))" \
+	@echo "$$@"
+	@$(run_env) VERILOG_FILES="$(RTL_$(1))" MACRO_LIBS="$(LIBS_$(1))" SYNTH_BLACKBOXES="$(BOXES_$(1))" \
 	  $(SYNTH) tools/synth.tcl > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; false)
 
 $(BUILD_DIR)/$(1)/floorplan.odb: $$(call stamps,$(FLOW_$(1))/floorplan.tcl $(BUILD_DIR)/$(1)/synth.v $(SDC_$(1)) $(LEFS_$(1)) $(LIBS_$(1)))
-	$(run_env) LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" \
+	@echo "$$@"
+	@$(run_env) LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" \
 	  $(PNR) $(FLOW_$(1))/floorplan.tcl > $$(@D)/floorplan.log 2>&1 || (tail -20 $$(@D)/floorplan.log; false)
 
 $(BUILD_DIR)/$(1)/pdn.odb: $$(call stamps,$(FLOW_$(1))/pdn.tcl $(BUILD_DIR)/$(1)/floorplan.odb)
-	$(run_env) $(PNR) $(FLOW_$(1))/pdn.tcl > $$(@D)/pdn.log 2>&1 || (tail -20 $$(@D)/pdn.log; false)
+	@echo "$$@"
+	@$(run_env) $(PNR) $(FLOW_$(1))/pdn.tcl > $$(@D)/pdn.log 2>&1 || (tail -20 $$(@D)/pdn.log; false)
 
 $(BUILD_DIR)/$(1)/pins.odb: $$(call stamps,$(FLOW_$(1))/pins.tcl flow/common/slice_pin_order.tcl $(BUILD_DIR)/$(1)/pdn.odb)
-	$(run_env) $(PNR) $(FLOW_$(1))/pins.tcl > $$(@D)/pins.log 2>&1 || (tail -20 $$(@D)/pins.log; false)
+	@echo "$$@"
+	@$(run_env) $(PNR) $(FLOW_$(1))/pins.tcl > $$(@D)/pins.log 2>&1 || (tail -20 $$(@D)/pins.log; false)
 
 $(BUILD_DIR)/$(1)/placed.odb: $$(call stamps,$(FLOW_$(1))/place.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(SDC_$(1)) $(LIBS_$(1)) $(BUILD_DIR)/$(1)/pins.odb)
-	$(run_env) LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" \
+	@echo "$$@"
+	@$(run_env) LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" \
 	  $(PNR) $(FLOW_$(1))/place.tcl > $$(@D)/place.log 2>&1 || (tail -20 $$(@D)/place.log; false)
 
 .PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-pins $(1)-place
@@ -104,16 +109,26 @@ $(eval $(call level_rules,nat_top))
 SLICE_ABSTRACT_INPUTS := $(call stamps,flow/slice/abstract.tcl $(SDC_nat_slice) $(BUILD_DIR)/nat_slice/placed.odb)
 
 $(BUILD_DIR)/nat_slice/nat_slice_ss.lib $(BUILD_DIR)/nat_slice/nat_slice.lef &: $(SLICE_ABSTRACT_INPUTS)
-	$(call run_env,nat_slice) CORNER=ss LIB_FILES="$(call corner_libs,SS) $(MACRO_LIBS)" \
+	@echo "$@"
+	@$(call run_env,nat_slice) CORNER=ss LIB_FILES="$(call corner_libs,SS) $(MACRO_LIBS)" \
 	  $(PNR) flow/slice/abstract.tcl > $(BUILD_DIR)/nat_slice/abstract_ss.log 2>&1
 
 $(BUILD_DIR)/nat_slice/nat_slice_ff.lib: $(SLICE_ABSTRACT_INPUTS)
-	$(call run_env,nat_slice) CORNER=ff LIB_FILES="$(call corner_libs,FF) $(MACRO_LIBS)" \
+	@echo "$@"
+	@$(call run_env,nat_slice) CORNER=ff LIB_FILES="$(call corner_libs,FF) $(MACRO_LIBS)" \
 	  $(PNR) flow/slice/abstract.tcl > $(BUILD_DIR)/nat_slice/abstract_ff.log 2>&1
 
 $(BUILD_DIR)/nat_slice/nat_slice_tt.lib: $(SLICE_ABSTRACT_INPUTS)
-	$(call run_env,nat_slice) CORNER=tt LIB_FILES="$(call corner_libs,TT) $(MACRO_LIBS)" \
+	@echo "$@"
+	@$(call run_env,nat_slice) CORNER=tt LIB_FILES="$(call corner_libs,TT) $(MACRO_LIBS)" \
 	  $(PNR) flow/slice/abstract.tcl > $(BUILD_DIR)/nat_slice/abstract_tt.log 2>&1
 
 .PHONY: nat_slice-abstract
 nat_slice-abstract: $(foreach corner,ss ff tt,$(BUILD_DIR)/nat_slice/nat_slice_$(corner).lib) $(BUILD_DIR)/nat_slice/nat_slice.lef
+
+# floorplan and scan targets of a placed database: $(1) level, $(2) database
+check_floorplan = CHECK_DESIGN=$(2) TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(LEFS_$(1))" \
+  $(PNR) scripts/check_floorplan.tcl
+
+# the floorplan check on a deliberately broken copy of the placed slice
+broken_floorplan = CHECK_SOURCE=$(2) CHECK_DESIGN=$(3) $(PNR) tests/cases/floorplan_broken.tcl
