@@ -49,11 +49,9 @@ set_max_delay 1666 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # scan ports
+# The chains carry nothing in functional mode and are timed at 10 ns in the shift
+# constraints; here they are timed as ordinary ports of clk with no outside delay.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$clk_outside 0 $scan_inputs
 set_output_delay {*}$clk_outside 0 $scan_outputs
-# The chains carry nothing in functional mode and are timed at 10 ns in the shift constraints,
-# so setup to and from the scan ports is cut here. Hold stays, on the same wires.
-set_false_path -setup -from $scan_inputs
-set_false_path -setup -to $scan_outputs
