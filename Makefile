@@ -1,0 +1,62 @@
+# Brechin-NAT: every result is rebuilt from the committed files by these targets.
+# The tool invocations live in tools/flow.mk.
+
+include tools/flow.mk
+
+SIGNOFF := signoff
+SIGNOFF_OUT := $(BUILD_DIR)/signoff
+
+.PHONY: all check bench bench-slice bench-top early early-slice early-top \
+  floorplan-check floorplan-slice floorplan-top floorplan-broken pictures model signoff signoff-slice signoff-top
+
+all: nat_top-place
+
+# testbench, lock and design description at both levels, with mutants
+bench: bench-slice bench-top
+
+bench-slice:
+	$(SIGNOFF) run signoff/nat_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/nat_slice.bench
+
+bench-top:
+	$(SIGNOFF) run signoff/nat_top.toml --only lock,design,bench,goals,mutants --out $(SIGNOFF_OUT)/nat_top.bench
+
+# constraints and taps on the placed databases
+early: early-slice early-top
+
+early-slice: $(BUILD_DIR)/nat_slice/placed.def
+	$(SIGNOFF) run signoff/nat_slice.toml --early $< --out $(SIGNOFF_OUT)/nat_slice.early
+
+early-top: $(BUILD_DIR)/nat_top/placed.def
+	$(SIGNOFF) run signoff/nat_top.toml --early $< --out $(SIGNOFF_OUT)/nat_top.early
+
+# floorplan and scan targets on the placed databases
+floorplan-check: floorplan-slice floorplan-top floorplan-broken
+
+floorplan-slice: $(BUILD_DIR)/nat_slice/placed.odb
+	$(call check_floorplan,nat_slice,$<)
+
+floorplan-top: $(BUILD_DIR)/nat_top/placed.odb
+	$(call check_floorplan,nat_top,$<)
+
+# the same check must reject a slice with swapped pins and a turned macro
+floorplan-broken: $(BUILD_DIR)/nat_slice/placed.odb
+	$(call broken_floorplan,nat_slice,$<,$(BUILD_DIR)/nat_slice/broken.odb) > $(BUILD_DIR)/nat_slice/broken.log 2>&1
+	! $(call check_floorplan,nat_slice,$(BUILD_DIR)/nat_slice/broken.odb) > $(BUILD_DIR)/nat_slice/broken_check.log 2>&1
+	grep -q "FAIL pin-order" $(BUILD_DIR)/nat_slice/broken_check.log
+	grep -q "FAIL macro-orient" $(BUILD_DIR)/nat_slice/broken_check.log
+
+# pictures of the placed levels for the run records
+pictures: $(BUILD_DIR)/nat_slice/placed.def $(BUILD_DIR)/nat_top/placed.def
+	$(call picture,nat_slice,$(BUILD_DIR)/nat_slice/placed.def,$(BUILD_DIR)/nat_slice/placed.png) > $(BUILD_DIR)/nat_slice/picture.log 2>&1
+	$(call picture,nat_top,$(BUILD_DIR)/nat_top/placed.def,$(BUILD_DIR)/nat_top/placed.png) > $(BUILD_DIR)/nat_top/picture.log 2>&1
+
+# protocol models, run outside CI
+model:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD_DIR))/model
+
+# continuous integration: the README names this target
+CHECKS := bench-slice bench-top nat_slice-place nat_slice-abstract nat_top-place \
+  early-slice early-top floorplan-slice floorplan-top floorplan-broken
+
+check:
+	scripts/run_checks.sh $(CHECKS)
