@@ -72,34 +72,69 @@ module nat_crossbar
   localparam int FLIGHT_DEPTH = 16;
   localparam int SOURCES = SLICES + 1;
   localparam int ENTRY_BITS = 1 + SLICE_REQ_BITS;
-  localparam int NEW_ENTRY_BITS = 1 + ENTRY_BITS;
-  localparam int OUT_BITS = 1 + 4 + VERDICT_BITS;
+  localparam int NEW_STORED_BITS = 2 + 8 + 1 + DESC_BITS - 3;
+  localparam int STORED_BITS = VERDICT_BITS - 21;
+  localparam int OUT_BITS = 1 + 4 + 3 + STORED_BITS;
   localparam int NEW_COUNT_BITS = $clog2(NEW_DEPTH + 1);
   localparam int LANE_COUNT_BITS = $clog2(LANE_DEPTH + 1);
   localparam int PORT_COUNT_BITS = $clog2(PORT_DEPTH + 1);
   localparam int RESULT_COUNT_BITS = $clog2(RESULT_DEPTH + 1);
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
-  // first request after the last grant
-  function automatic logic [4:0] round_robin(input logic [31:0] requests, input int size, input logic [3:0] last);
-    logic       found;
-    logic [3:0] index;
-    int         candidate;
-    found = 1'b0;
-    index = 4'd0;
-    for (int i = 16; i >= 1; i--) begin
-      if (i <= size) begin
-        candidate = int'(last) + i;
-        if (candidate >= size) begin
-          candidate = candidate - size;
-        end
-        if (requests[candidate]) begin
-          found = 1'b1;
-          index = 4'(candidate);
-        end
-      end
+  // one-hot grant: the lowest request above the last grant, else the lowest request
+  function automatic logic [31:0] rotate_first(input logic [31:0] requests, input logic [31:0] above);
+    logic [31:0] high;
+    logic [31:0] first;
+    logic        seen_high;
+    logic        seen;
+    high = requests & above;
+    seen_high = 1'b0;
+    seen = 1'b0;
+    for (int i = 0; i < 32; i++) begin
+      first[i] = (high != '0) ? high[i] && !seen_high : requests[i] && !seen;
+      seen_high = seen_high || high[i];
+      seen = seen || requests[i];
     end
-    return {found, index};
+    return first;
+  endfunction
+
+  // requests that follow a one-hot grant
+  function automatic logic [31:0] after_grant(input logic [31:0] grant);
+    logic [31:0] after;
+    logic        seen;
+    seen = 1'b0;
+    for (int i = 0; i < 32; i++) begin
+      after[i] = seen;
+      seen = seen || grant[i];
+    end
+    return after;
+  endfunction
+
+  // byte-wise increment
+  function automatic logic [31:0] bump(input logic [31:0] value);
+    logic [31:0] next;
+    logic        carry;
+    carry = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      next[8*i +: 8] = value[8*i +: 8] + 8'(carry);
+      carry = carry && value[8*i +: 8] == 8'hFF;
+    end
+    return next;
+  endfunction
+
+  // verdict without its reserved bits and handle slice
+  function automatic logic [STORED_BITS-1:0] verdict_pack(input verdict_t verdict);
+    return {verdict.tuple, verdict.handle_valid, verdict.handle_set, verdict.handle_way,
+            verdict.state_after, verdict.state_before, verdict.reason, verdict.action, verdict.tag};
+  endfunction
+
+  function automatic verdict_t verdict_unpack(input logic [STORED_BITS-1:0] stored, input logic [2:0] slice);
+    verdict_t verdict;
+    verdict = '0;
+    {verdict.tuple, verdict.handle_valid, verdict.handle_set, verdict.handle_way,
+     verdict.state_after, verdict.state_before, verdict.reason, verdict.action, verdict.tag} = stored;
+    verdict.handle_slice = slice;
+    return verdict;
   endfunction
 
   // trunk stage of the shared signals
@@ -116,7 +151,7 @@ module nat_crossbar
   end
 
   // per-slice signals used across slices
-  logic [ENTRY_BITS-1:0]  lane_entry [3];
+  logic [ENTRY_BITS-1:0]  recirc_entry;
   logic [SLICES-1:0]      lane0_go;
   logic [SLICES-1:0]      lane1_go;
   logic [SLICES-1:0]      lane2_go;
@@ -134,42 +169,40 @@ module nat_crossbar
   slice_res_t             recirc_source_data [SLICES];
   logic [SLICES-1:0]      recirc_taken;
 
-  for (genvar lane = 0; lane < 3; lane++) begin : g_lane_entry
-    assign lane_entry[lane] = {lane_needs_recirc[lane], lane_req[lane]};
-  end
+  assign recirc_entry = {lane_needs_recirc[2], lane_req[2]};
 
   // recirculation credits, granted a cycle ahead to one slice at a time
   logic [CREDIT_BITS-1:0] credits;
-  logic [3:0]             credit_last;
-  logic [4:0]             credit_pick;
+  logic [SLICES-1:0]      credit_above;
+  logic [SLICES-1:0]      credit_pick;
   logic [CREDIT_BITS-1:0] credits_back;
+  logic [CREDIT_BITS-1:0] credits_kept;
   logic                   grant_next;
 
-  assign credit_pick = round_robin(32'(hairpin_wants), SLICES, credit_last);
+  assign credit_pick = SLICES'(rotate_first(32'(hairpin_wants), 32'(credit_above)));
 
   // the credit of a grant still open this cycle is held back
-  assign grant_next = credit_pick[4] && credits > CREDIT_BITS'(|hairpin_grant);
+  assign grant_next = |hairpin_wants && credits > CREDIT_BITS'(|hairpin_grant);
 
   always_comb begin
     credits_back = CREDIT_BITS'(|second_entered);
     for (int i = 0; i < SLICES; i++) begin
       credits_back = credits_back + CREDIT_BITS'(credit_return[i]);
     end
+    credits_kept = credits + credits_back;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_BITS'(CREDITS);
-      credit_last <= 4'(SLICES - 1);
+      credit_above <= '0;
       hairpin_grant <= '0;
     end else begin
-      credits <= credits + credits_back - CREDIT_BITS'(|hairpin_loaded);
+      credits <= (|hairpin_loaded) ? credits_kept - 1'b1 : credits_kept;
       if (grant_next) begin
-        credit_last <= credit_pick[3:0];
+        credit_above <= SLICES'(after_grant(32'(credit_pick)));
       end
-      for (int i = 0; i < SLICES; i++) begin
-        hairpin_grant[i] <= grant_next && credit_pick[3:0] == 4'(i);
-      end
+      hairpin_grant <= grant_next ? credit_pick : '0;
     end
   end
 
@@ -207,10 +240,12 @@ module nat_crossbar
     logic [RESULT_COUNT_BITS-1:0] recirc_reserved;
     logic [1:0]                   port_room;
     logic                         recirc_room;
+    logic [1:0]                   port_full;
+    logic                         recirc_full;
 
-    assign port_room[0] = port_reserved[0] < PORT_COUNT_BITS'(PORT_DEPTH);
-    assign port_room[1] = port_reserved[1] < PORT_COUNT_BITS'(PORT_DEPTH);
-    assign recirc_room = recirc_reserved < RESULT_COUNT_BITS'(RESULT_DEPTH);
+    // registered full flags
+    assign port_room = ~port_full;
+    assign recirc_room = !recirc_full;
 
     // new-descriptor queues, one per port, so that a stopped verdict port holds back only its own
     logic [1:0]                new_push;
@@ -222,7 +257,8 @@ module nat_crossbar
     logic [1:0]                new_start;
     logic [1:0]                new_hairpin;
     logic [1:0]                new_queued;
-    logic [NEW_ENTRY_BITS-1:0] new_entry [2];
+    logic [1:0]                new_paired;
+    logic [1:0]                new_needs_recirc;
     slice_req_t                new_req [2];
     logic                      lane1_held;
     logic [NEW_COUNT_BITS-1:0] partners;
@@ -243,40 +279,59 @@ module nat_crossbar
     assign new_flag[1] = paired;
 
     for (genvar port = 0; port < 2; port++) begin : g_new
-      logic                      room;
-      logic [NEW_ENTRY_BITS-1:0] head;
-      logic [NEW_COUNT_BITS-1:0] count;
+      logic                       room;
+      logic [NEW_STORED_BITS-1:0] stored;
+      logic [NEW_STORED_BITS-1:0] head;
+      logic [NEW_COUNT_BITS-1:0]  count;
+      logic                       held;
 
       nat_fifo #(
-        .WIDTH (NEW_ENTRY_BITS),
-        .DEPTH (NEW_DEPTH)
+        .WIDTH (NEW_STORED_BITS),
+        .DEPTH (NEW_DEPTH),
+        .RING  (1'b1)
       ) u_queue (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .push      (new_push[port]),
-        .push_data ({new_flag[port], lane_entry[port]}),
+        .push_data (stored),
         .pop       (new_pop[port]),
         .head      (head),
         .count     (count)
       );
 
+      // queued without slot, pass, port and reserved bits
+      assign stored = {new_flag[port], lane_needs_recirc[port], lane_req[port].set, lane_req[port].hairpin,
+                       lane_req[port].desc[DESC_BITS-4:0]};
+
+      // occupancy copy for the wide select
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          held <= 1'b0;
+        end else begin
+          held <= new_push[port] || count > NEW_COUNT_BITS'(1) || (count != '0 && !new_pop[port]);
+        end
+      end
+
       assign room = count < NEW_COUNT_BITS'(NEW_DEPTH);
       assign new_queued[port] = count != '0;
-      assign new_entry[port] = new_queued[port] ? head : {1'b0, lane_entry[port]};
-      assign new_req[port] = slice_req_t'(new_entry[port][SLICE_REQ_BITS-1:0]);
-      assign new_hairpin[port] = new_req[port].hairpin;
+      assign new_paired[port] = new_queued[port] && head[NEW_STORED_BITS-1];
+      assign new_needs_recirc[port] = new_queued[port] ? head[NEW_STORED_BITS-2] : lane_needs_recirc[port];
+      assign new_hairpin[port] = new_queued[port] ? head[DESC_BITS-3] : lane_req[port].hairpin;
+      assign new_req[port] = held ? {head[NEW_STORED_BITS-3 -: 8], 4'd0, head[DESC_BITS-3], PASS_NEW, 1'(port),
+                                     3'd0, head[DESC_BITS-4:0]}
+                                  : lane_req[port];
 
       // a paired port 1 descriptor never takes the bypass
       if (port == 0) begin : g_first
         assign new_valid[port] = new_queued[port] || lane0_here;
-        assign new_ready[port] = port_room[port] && (!new_entry[port][ENTRY_BITS-1] || recirc_room);
+        assign new_ready[port] = port_room[port] && (!new_needs_recirc[port] || recirc_room);
         assign lane0_go[k] = lane0_here && (new_bypass[port] || room);
         assign new_push[port] = lane0_here && !new_bypass[port] && room;
       end else begin : g_second
         assign new_valid[port] = new_queued[port] || (lane1_here && !paired);
-        assign new_ready[port] = port_room[port] && (!new_entry[port][ENTRY_BITS-1] || recirc_room)
-                              && (!new_entry[port][NEW_ENTRY_BITS-1] || partners != '0);
+        assign new_ready[port] = port_room[port] && (!new_needs_recirc[port] || recirc_room)
+                              && (!new_paired[port] || partners != '0);
         assign lane1_go[k] = lane1_here && !lane1_held && (new_bypass[port] || room);
         assign new_push[port] = lane1_here && !lane1_held && !new_bypass[port] && room;
       end
@@ -300,13 +355,14 @@ module nat_crossbar
 
     nat_fifo #(
       .WIDTH (ENTRY_BITS),
-      .DEPTH (LANE_DEPTH)
+      .DEPTH (LANE_DEPTH),
+      .RING  (1'b1)
     ) u_recirc_lane (
       .clk       (clk),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .push      (lane_push),
-      .push_data (lane_entry[2]),
+      .push_data (recirc_entry),
       .pop       (lane_pop_here),
       .head      (lane_head),
       .count     (lane_count)
@@ -336,8 +392,8 @@ module nat_crossbar
       end else begin
         partners <= partners
                   + NEW_COUNT_BITS'(load_new && pick0
-                                    && (new_queued[0] ? new_entry[0][NEW_ENTRY_BITS-1] : new_flag[0]))
-                  - NEW_COUNT_BITS'(load_new && pick1 && new_entry[1][NEW_ENTRY_BITS-1]);
+                                    && (new_queued[0] ? new_paired[0] : new_flag[0]))
+                  - NEW_COUNT_BITS'(load_new && pick1 && new_paired[1]);
         if (load_new) begin
           prefer_port1 <= pick0;
         end
@@ -358,15 +414,17 @@ module nat_crossbar
         load_needs_recirc = lane_head[ENTRY_BITS-1];
       end else if (pick1) begin
         load_req = new_req[1];
-        load_needs_recirc = new_entry[1][ENTRY_BITS-1];
+        load_needs_recirc = new_needs_recirc[1];
       end else begin
         load_req = new_req[0];
-        load_needs_recirc = new_entry[0][ENTRY_BITS-1];
+        load_needs_recirc = new_needs_recirc[0];
       end
     end
 
-    assign load_port = load_req.port;
-    assign load_needs_port = load_req.pass != PASS_RETRY;
+    // taken from the few bits they need rather than from the wide select, since each new queue
+    // holds one port and every new descriptor needs a verdict entry
+    assign load_port = load_lane ? lane_req_head.port : pick1;
+    assign load_needs_port = !load_lane || lane_req_head.pass != PASS_RETRY;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -432,7 +490,7 @@ module nat_crossbar
 
     assign result_both = flight_both[flight_read];
 
-    // column register of the results, handle slice filled in
+    // column register of the results, handle slice filled in for retries
     slice_res_t column_res;
     slice_res_t filled_res;
     verdict_t   filled_verdict;
@@ -441,7 +499,7 @@ module nat_crossbar
     always_comb begin
       filled_res = res_data[k];
       filled_verdict = verdict_t'(res_data[k].payload[VERDICT_BITS-1:0]);
-      if (res_data[k].kind == RESULT_VERDICT || res_data[k].kind == RESULT_RETRY) begin
+      if (res_data[k].kind == RESULT_RETRY) begin
         filled_verdict.handle_slice = 3'(k);
         filled_res.payload[VERDICT_BITS-1:0] = filled_verdict;
       end
@@ -486,41 +544,60 @@ module nat_crossbar
     for (genvar port = 0; port < 2; port++) begin : g_port_queue
       logic                       push;
       logic                       pop;
-      logic [VERDICT_BITS-1:0]    head;
+      logic [STORED_BITS-1:0]     column_stored;
+      logic [STORED_BITS-1:0]     head;
       logic [PORT_COUNT_BITS-1:0] count;
+      logic                       held;
       logic                       taken;
+      logic                       reserve;
 
       assign taken = port_taken[port][k];
       assign pop = taken && count != '0;
       assign push = column_to_port[port] && !(taken && count == '0);
 
+      assign column_stored = verdict_pack(verdict_t'(column_res.payload[VERDICT_BITS-1:0]));
+
       nat_fifo #(
-        .WIDTH (VERDICT_BITS),
-        .DEPTH (PORT_DEPTH)
+        .WIDTH (STORED_BITS),
+        .DEPTH (PORT_DEPTH),
+        .RING  (1'b1)
       ) u_queue (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .push      (push),
-        .push_data (column_res.payload[VERDICT_BITS-1:0]),
+        .push_data (column_stored),
         .pop       (pop),
         .head      (head),
         .count     (count)
       );
 
+      // occupancy copy for the wide select
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          held <= 1'b0;
+        end else begin
+          held <= push || (count > PORT_COUNT_BITS'(1)) || (count != '0 && !pop);
+        end
+      end
+
       assign port_source_valid[port][k] = count != '0 || column_to_port[port];
-      assign port_source_data[port][k] = {1'b0, 4'd0,
-                                          (count != '0) ? head : column_res.payload[VERDICT_BITS-1:0]};
+      assign port_source_data[port][k] = {1'b0, 4'd0, 3'(k), held ? head : column_stored};
+
+      assign reserve = (load_new || load_lane) && load_needs_port && load_port == 1'(port);
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           port_reserved[port] <= '0;
+          port_full[port] <= 1'b0;
         end else begin
           port_reserved[port] <= port_reserved[port]
-                               + PORT_COUNT_BITS'((load_new || load_lane) && load_needs_port
-                                                  && load_port == 1'(port))
+                               + PORT_COUNT_BITS'(reserve)
                                - PORT_COUNT_BITS'(taken)
                                - PORT_COUNT_BITS'(release_port[port]);
+          port_full[port] <= !taken && !release_port[port]
+                          && (reserve ? port_reserved[port] == PORT_COUNT_BITS'(PORT_DEPTH - 1)
+                                      : port_reserved[port] == PORT_COUNT_BITS'(PORT_DEPTH));
         end
       end
     end
@@ -529,7 +606,9 @@ module nat_crossbar
     logic                         recirc_pop;
     slice_res_t                   recirc_head;
     logic [RESULT_COUNT_BITS-1:0] recirc_count;
-    slice_res_t                   recirc_front;
+    logic [1:0]                   front_kind;
+    logic                         front_port;
+    logic                         recirc_held;
 
     assign recirc_pop = recirc_taken[k] && recirc_count != '0;
     assign recirc_push = column_to_recirc && !(recirc_taken[k] && recirc_count == '0);
@@ -548,21 +627,35 @@ module nat_crossbar
       .count     (recirc_count)
     );
 
+    // occupancy copy for the wide select
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        recirc_held <= 1'b0;
+      end else begin
+        recirc_held <= recirc_push || (recirc_held && !recirc_pop);
+      end
+    end
+
     // offered only when the recirculation unit has room for its kind
-    assign recirc_front = (recirc_count != '0) ? recirc_head : column_res;
-    assign recirc_source_data[k] = recirc_front;
+    assign front_kind = (recirc_count != '0) ? recirc_head.kind : column_res.kind;
+    assign front_port = (recirc_count != '0) ? recirc_head.port : column_res.port;
+    assign recirc_source_data[k] = recirc_held ? recirc_head : column_res;
     assign recirc_source_valid[k] = (recirc_count != '0 || column_to_recirc)
-                                 && (recirc_front.kind == RESULT_SECOND ? second_space
-                                                                        : verdict_space[recirc_front.port]);
+                                 && (front_kind == RESULT_SECOND ? second_space : verdict_space[front_port]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         recirc_reserved <= '0;
+        recirc_full <= 1'b0;
       end else begin
         recirc_reserved <= recirc_reserved
                          + RESULT_COUNT_BITS'((load_new || load_lane) && load_needs_recirc)
                          - RESULT_COUNT_BITS'(recirc_taken[k])
                          - RESULT_COUNT_BITS'(release_recirc);
+        recirc_full <= !recirc_taken[k] && !release_recirc
+                    && ((load_new || load_lane) && load_needs_recirc
+                        ? recirc_reserved == RESULT_COUNT_BITS'(RESULT_DEPTH - 1)
+                        : recirc_reserved == RESULT_COUNT_BITS'(RESULT_DEPTH));
       end
     end
   end
@@ -577,38 +670,40 @@ module nat_crossbar
   end
 
   // results for the recirculation unit, registered on the way
-  logic [3:0] recirc_last;
-  logic [4:0] recirc_pick;
-  slice_res_t recirc_chosen;
-  logic       result_clk;
+  logic [SLICES-1:0] recirc_above;
+  logic [SLICES-1:0] recirc_grant;
+  logic              recirc_found;
+  slice_res_t        recirc_chosen;
+  logic              result_clk;
 
-  assign recirc_pick = round_robin(32'(recirc_source_valid), SLICES, recirc_last);
+  assign recirc_grant = SLICES'(rotate_first(32'(recirc_source_valid), 32'(recirc_above)));
+  assign recirc_found = |recirc_source_valid;
 
   always_comb begin
-    recirc_chosen = recirc_source_data[0];
+    recirc_chosen = '0;
     for (int i = 0; i < SLICES; i++) begin
-      recirc_taken[i] = recirc_pick[4] && recirc_pick[3:0] == 4'(i);
-      if (recirc_pick[3:0] == 4'(i)) begin
-        recirc_chosen = recirc_source_data[i];
+      recirc_taken[i] = recirc_grant[i];
+      if (recirc_grant[i]) begin
+        recirc_chosen = recirc_chosen | recirc_source_data[i];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      recirc_last <= 4'(SLICES - 1);
+      recirc_above <= '0;
       result_valid <= 1'b0;
     end else begin
-      if (recirc_pick[4]) begin
-        recirc_last <= recirc_pick[3:0];
+      if (recirc_found) begin
+        recirc_above <= SLICES'(after_grant(32'(recirc_grant)));
       end
-      result_valid <= recirc_pick[4];
+      result_valid <= recirc_found;
     end
   end
 
   clock_gate u_result_gate (
     .clk       (clk),
-    .enable    (recirc_pick[4]),
+    .enable    (recirc_found),
     .scan_en   (scan_en),
     .gated_clk (result_clk)
   );
@@ -623,115 +718,97 @@ module nat_crossbar
   logic [3:0] held_slot [2];
 
   for (genvar port = 0; port < 2; port++) begin : g_verdict
-    logic [3:0]          last;
-    logic [4:0]          pick;
-    logic                push;
-    logic [1:0]          buffer_count;
-    logic                buffer_read;
-    logic                buffer_write;
-    logic [OUT_BITS-1:0] buffer [2];
-    logic [OUT_BITS-1:0] chosen;
-    logic                consumed;
-    logic                head_valid;
-    logic [OUT_BITS-1:0] head;
-    logic                load;
-    logic                out_held;
-    logic [3:0]          out_slot;
+    logic [SOURCES-1:0]      above;
+    logic [SOURCES-1:0]      grant;
+    logic                    found;
+    logic                    push;
+    logic [OUT_BITS-1:0]     chosen;
+    logic                    spare_valid;
+    logic [OUT_BITS-1:0]     spare;
+    logic                    spare_clk;
+    logic [OUT_BITS-1:0]     next_out;
+    logic                    load;
+    logic                    out_held;
+    logic [3:0]              out_slot;
     logic [VERDICT_BITS-1:0] out_data;
-    logic                out_clk;
+    logic                    out_clk;
+    verdict_t                recirc_verdict;
 
+    assign recirc_verdict = verdict_t'(recirc_verdict_data[port]);
     assign port_source_valid[port][SLICES] = recirc_verdict_valid[port];
     assign port_source_data[port][SLICES] = {recirc_verdict_held[port], recirc_verdict_slot[port],
-                                             recirc_verdict_data[port]};
+                                             recirc_verdict.handle_slice, verdict_pack(recirc_verdict)};
 
-    // the buffer pops one cycle late, so its room counts the entry just consumed
-    assign pick = round_robin(32'(port_source_valid[port]), SOURCES, last);
+    assign grant = SOURCES'(rotate_first(32'(port_source_valid[port]), 32'(above)));
+    assign found = |port_source_valid[port];
 
     always_comb begin
-      chosen = port_source_data[port][0];
-      for (int i = 1; i < SOURCES; i++) begin
-        if (pick[3:0] == 4'(i)) begin
-          chosen = port_source_data[port][i];
+      chosen = '0;
+      for (int i = 0; i < SOURCES; i++) begin
+        if (grant[i]) begin
+          chosen = chosen | port_source_data[port][i];
         end
       end
     end
-    assign push = pick[4] && (buffer_count != 2'd2 || consumed);
+
+    // the output register and its spare hold two verdicts, so a grant never waits for the ready
+    assign push = found && !(verdict_valid[port] && spare_valid);
 
     always_comb begin
       for (int i = 0; i < SOURCES; i++) begin
-        port_taken[port][i] = push && pick[3:0] == 4'(i);
+        port_taken[port][i] = push && grant[i];
       end
     end
 
     assign recirc_verdict_pop[port] = port_taken[port][SLICES];
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        last <= 4'(SLICES);
-        buffer_count <= 2'd0;
-        buffer_read <= 1'b0;
-        buffer_write <= 1'b0;
-      end else begin
-        if (push) begin
-          last <= pick[3:0];
-          buffer_write <= !buffer_write;
-        end
-        buffer_read <= buffer_read ^ consumed;
-        buffer_count <= buffer_count + 2'(push) - 2'(consumed);
-      end
-    end
-
-    for (genvar entry = 0; entry < 2; entry++) begin : g_buffer
-      logic                entry_clk;
-      logic [OUT_BITS-1:0] word;
-
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (push && buffer_write == 1'(entry)),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        word <= chosen;
-      end
-
-      assign buffer[entry] = word;
-    end
-
-    assign head_valid = buffer_count == 2'd2 || (buffer_count == 2'd1 && !consumed);
-    assign head = buffer[buffer_read ^ consumed];
-
     // output register, loaded while the port is ready or empty
     assign load = verdict_ready[port] || !verdict_valid[port];
+    assign next_out = spare_valid ? spare : chosen;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        above <= '0;
         verdict_valid[port] <= 1'b0;
-        consumed <= 1'b0;
+        spare_valid <= 1'b0;
         transfer[port] <= 1'b0;
         held_transfer[port] <= 1'b0;
       end else begin
-        if (load) begin
-          verdict_valid[port] <= head_valid;
+        if (push) begin
+          above <= SOURCES'(after_grant(32'(grant)));
         end
-        consumed <= load && head_valid;
+        if (load) begin
+          verdict_valid[port] <= spare_valid || push;
+        end
+        spare_valid <= !load && (spare_valid || push);
         transfer[port] <= verdict_ready[port] && verdict_valid[port];
         held_transfer[port] <= verdict_ready[port] && verdict_valid[port] && out_held;
       end
     end
 
+    // the spare takes every grant and is used only while the output register is full
+    clock_gate u_spare_gate (
+      .clk       (clk),
+      .enable    (push),
+      .scan_en   (scan_en),
+      .gated_clk (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare <= chosen;
+    end
+
     clock_gate u_out_gate (
       .clk       (clk),
-      .enable    (load && head_valid),
+      .enable    (load),
       .scan_en   (scan_en),
       .gated_clk (out_clk)
     );
 
     always_ff @(posedge out_clk) begin
-      out_held <= head[OUT_BITS-1];
-      out_slot <= head[VERDICT_BITS+3:VERDICT_BITS];
-      out_data <= head[VERDICT_BITS-1:0];
+      out_held <= next_out[OUT_BITS-1];
+      out_slot <= next_out[OUT_BITS-2 -: 4];
+      out_data <= verdict_unpack(next_out[STORED_BITS-1:0], next_out[STORED_BITS +: 3]);
     end
 
     assign verdict_data[port] = out_data;
@@ -759,7 +836,9 @@ module nat_crossbar
       end
     end else begin
       for (int i = 0; i < 8; i++) begin
-        counter[i] <= counter[i] + 32'(count_event[i]);
+        if (count_event[i]) begin
+          counter[i] <= bump(counter[i]);
+        end
       end
     end
   end

@@ -1,6 +1,7 @@
 module nat_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit RING = 1'b0
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -13,12 +14,9 @@ module nat_fifo #(
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int INDEX_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
 
-  logic [COUNT_BITS-1:0] write_slot;
-  logic [WIDTH-1:0]      words [DEPTH];
-
-  // entries move toward the head, so the head comes straight from a register
-  assign write_slot = count - COUNT_BITS'(pop);
+  logic [WIDTH-1:0] words [DEPTH];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -28,37 +26,82 @@ module nat_fifo #(
     end
   end
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_word
-    logic             shift;
-    logic             write;
-    logic             word_clk;
-    logic [WIDTH-1:0] word;
-    logic [WIDTH-1:0] behind;
+  if (RING) begin : g_ring
+    logic [INDEX_BITS-1:0] write_index;
+    logic [INDEX_BITS-1:0] read_index;
 
-    // the last entry never shifts
-    if (i + 1 < DEPTH) begin : g_shift
-      assign shift = pop && COUNT_BITS'(i + 1) < count;
-      assign behind = words[i+1];
-    end else begin : g_last
-      assign shift = 1'b0;
-      assign behind = push_data;
-    end
-    assign write = push && write_slot == COUNT_BITS'(i);
-
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (shift || write),
-      .scan_en   (scan_en),
-      .gated_clk (word_clk)
-    );
-
-    always_ff @(posedge word_clk) begin
-      word <= write ? push_data : behind;
+    // ring, so a pop moves only the read index
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_index <= '0;
+        read_index <= '0;
+      end else begin
+        if (push) begin
+          write_index <= (write_index == INDEX_BITS'(DEPTH - 1)) ? '0 : write_index + 1'b1;
+        end
+        if (pop) begin
+          read_index <= (read_index == INDEX_BITS'(DEPTH - 1)) ? '0 : read_index + 1'b1;
+        end
+      end
     end
 
-    assign words[i] = word;
+    for (genvar i = 0; i < DEPTH; i++) begin : g_word
+      logic             word_clk;
+      logic [WIDTH-1:0] word;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (push && write_index == INDEX_BITS'(i)),
+        .scan_en   (scan_en),
+        .gated_clk (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word <= push_data;
+      end
+
+      assign words[i] = word;
+    end
+
+    assign head = words[read_index];
+  end else begin : g_line
+    logic [COUNT_BITS-1:0] write_slot;
+
+    // entries move toward the head, so the head comes straight from a register
+    assign write_slot = count - COUNT_BITS'(pop);
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_word
+      logic             shift;
+      logic             write;
+      logic             word_clk;
+      logic [WIDTH-1:0] word;
+      logic [WIDTH-1:0] behind;
+
+      // the last entry never shifts
+      if (i + 1 < DEPTH) begin : g_shift
+        assign shift = pop && COUNT_BITS'(i + 1) < count;
+        assign behind = words[i+1];
+      end else begin : g_last
+        assign shift = 1'b0;
+        assign behind = push_data;
+      end
+      assign write = push && write_slot == COUNT_BITS'(i);
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (shift || write),
+        .scan_en   (scan_en),
+        .gated_clk (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word <= write ? push_data : behind;
+      end
+
+      assign words[i] = word;
+    end
+
+    assign head = words[0];
   end
-
-  assign head = words[0];
 
 endmodule

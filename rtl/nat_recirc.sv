@@ -6,7 +6,7 @@ module nat_recirc
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
-  input  logic [15:0]             time_now,
+  input  logic                    time_low,
   input  logic [15:0]             timeout_syn,
   input  logic [15:0]             retry_interval,
 
@@ -59,7 +59,6 @@ module nat_recirc
   logic [ENTRIES-1:0] entry_released;
   logic [ENTRIES-1:0] entry_in_flight;
   logic [ENTRIES-1:0] entry_due;
-  logic [15:0]        entry_park_time [ENTRIES];
   logic [15:0]        entry_timer [ENTRIES];
   desc_t              entry_desc [ENTRIES];
 
@@ -79,19 +78,21 @@ module nat_recirc
   end
 
   // expiry flags are kept two cycles ahead, out of the result path
-  logic [15:0]        time_now_q;
+  logic               time_low_q;
   logic [15:0]        timeout_syn_q;
+  logic               ticked;
   logic [15:0]        entry_age [ENTRIES];
   logic [ENTRIES-1:0] entry_expired;
 
+  // time_now steps by one, so its low bit changes on every tick
   always_ff @(posedge clk) begin
-    time_now_q <= time_now;
+    time_low_q <= time_low;
+    ticked <= time_low != time_low_q;
     timeout_syn_q <= timeout_syn;
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      entry_age[i] <= time_now_q - entry_park_time[i];
       entry_expired[i] <= entry_age[i] >= timeout_syn_q;
     end
   end
@@ -144,20 +145,19 @@ module nat_recirc
   // verdict queues, one per port
   logic [VERDICT_COUNT_BITS-1:0] verdict_count [2];
 
-  // the arbiter can take a new verdict before it is queued
+  // verdict queues, no bypass
   for (genvar port = 0; port < 2; port++) begin : g_verdict
-    logic                   made_here;
     logic                   push;
     logic [QUEUED_BITS-1:0] made_entry;
     logic [QUEUED_BITS-1:0] head;
 
-    assign made_here = made_valid && result.port == 1'(port);
+    assign push = made_valid && result.port == 1'(port);
     assign made_entry = {made_held, take_park ? free_slot : result.slot, made_verdict};
-    assign push = made_here && !(verdict_pop[port] && verdict_count[port] == '0);
 
     nat_fifo #(
       .WIDTH (QUEUED_BITS),
-      .DEPTH (VERDICT_DEPTH)
+      .DEPTH (VERDICT_DEPTH),
+      .RING  (1'b1)
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
@@ -169,12 +169,10 @@ module nat_recirc
       .count     (verdict_count[port])
     );
 
-    assign verdict_valid[port] = verdict_count[port] != '0 || made_here;
-    assign verdict_held[port] = (verdict_count[port] != '0) ? head[QUEUED_BITS-1] : made_entry[QUEUED_BITS-1];
-    assign verdict_slot[port] = (verdict_count[port] != '0) ? head[VERDICT_BITS+3:VERDICT_BITS]
-                                                            : made_entry[VERDICT_BITS+3:VERDICT_BITS];
-    assign verdict_data[port] = (verdict_count[port] != '0) ? head[VERDICT_BITS-1:0]
-                                                            : made_entry[VERDICT_BITS-1:0];
+    assign verdict_valid[port] = verdict_count[port] != '0;
+    assign verdict_held[port] = head[QUEUED_BITS-1];
+    assign verdict_slot[port] = head[VERDICT_BITS+3:VERDICT_BITS];
+    assign verdict_data[port] = head[VERDICT_BITS-1:0];
 
     // room also for the result waiting in the input register
     assign verdict_space[port] = verdict_count[port]
@@ -204,26 +202,62 @@ module nat_recirc
 
   assign second_space = second_count + SECOND_COUNT_BITS'(take_second) < SECOND_COUNT_BITS'(SECOND_DEPTH);
 
-  // retry choice, round robin over due entries
-  logic [3:0] retry_last;
+  // lane to the ingress, taking second passes and retries in turn
+  logic       prefer_retry;
+  logic       send_second;
+  logic       send_retry;
   logic       retry_found;
   logic [3:0] retry_slot;
 
+  // one-hot grant: the lowest request above the last grant, else the lowest request
+  function automatic logic [ENTRIES-1:0] rotate_first(input logic [ENTRIES-1:0] requests,
+                                                      input logic [ENTRIES-1:0] above);
+    logic [ENTRIES-1:0] high;
+    logic [ENTRIES-1:0] first;
+    logic               seen_high;
+    logic               seen;
+    high = requests & above;
+    seen_high = 1'b0;
+    seen = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      first[i] = (high != '0) ? high[i] && !seen_high : requests[i] && !seen;
+      seen_high = seen_high || high[i];
+      seen = seen || requests[i];
+    end
+    return first;
+  endfunction
+
+  // entries that follow a one-hot grant
+  function automatic logic [ENTRIES-1:0] after_grant(input logic [ENTRIES-1:0] grant);
+    logic [ENTRIES-1:0] after;
+    logic               seen;
+    seen = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      after[i] = seen;
+      seen = seen || grant[i];
+    end
+    return after;
+  endfunction
+
+  // retry choice a cycle ahead, for both outcomes of the send
+  logic [ENTRIES-1:0] retry_above;
+  logic [ENTRIES-1:0] retry_grant;
+  logic [ENTRIES-1:0] next_grant;
+  logic               next_found;
+  logic [3:0]         next_slot;
+
+  assign next_grant = send_retry ? rotate_first(entry_due & ~retry_grant, after_grant(retry_grant))
+                                 : rotate_first(entry_due, retry_above);
+  assign next_found = |next_grant;
+
   always_comb begin
-    retry_found = 1'b0;
-    retry_slot = 4'd0;
-    for (int i = ENTRIES; i >= 1; i--) begin
-      if (entry_due[4'(retry_last + 4'(i))]) begin
-        retry_found = 1'b1;
-        retry_slot = 4'(retry_last + 4'(i));
+    next_slot = 4'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (next_grant[i]) begin
+        next_slot = next_slot | 4'(i);
       end
     end
   end
-
-  // lane to the ingress, taking second passes and retries in turn
-  logic prefer_retry;
-  logic send_second;
-  logic send_retry;
 
   assign lane_valid = second_count != '0 || retry_found;
   assign send_second = second_count != '0 && !(retry_found && prefer_retry);
@@ -247,15 +281,21 @@ module nat_recirc
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefer_retry <= 1'b0;
-      retry_last <= 4'd15;
+      retry_above <= '0;
+      retry_grant <= '0;
+      retry_found <= 1'b0;
+      retry_slot <= 4'd0;
     end else begin
+      retry_grant <= next_grant;
+      retry_found <= next_found;
+      retry_slot <= next_slot;
       if (second_pop) begin
         prefer_retry <= 1'b1;
       end else if (send_retry) begin
         prefer_retry <= 1'b0;
       end
       if (send_retry) begin
-        retry_last <= retry_slot;
+        retry_above <= after_grant(retry_grant);
       end
     end
   end
@@ -323,18 +363,31 @@ module nat_recirc
     );
 
     logic        port;
-    logic [15:0] park_time;
     desc_t       parked;
 
     always_ff @(posedge entry_clk) begin
       port <= result.port;
-      park_time <= time_now_q;
       parked <= park_desc;
     end
 
     assign entry_port[i] = port;
-    assign entry_park_time[i] = park_time;
     assign entry_desc[i] = parked;
+
+    // ticks since the park
+    logic [15:0] age;
+
+    always_ff @(posedge clk) begin
+      if (park_here) begin
+        age <= 16'h0;
+      end else if (ticked) begin
+        age[7:0] <= age[7:0] + 8'h1;
+        if (age[7:0] == 8'hFF) begin
+          age[15:8] <= age[15:8] + 8'h1;
+        end
+      end
+    end
+
+    assign entry_age[i] = age;
   end
 
   // events for the top counters

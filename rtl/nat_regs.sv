@@ -157,11 +157,25 @@ module nat_regs #(
   logic        read_register;
   logic        read_slice;
 
-  assign read_word = cfg_araddr[11:2];
-  assign read_aligned = cfg_araddr[1:0] == 2'b00;
+  logic [11:0] read_address;
+  logic        address_counter;
+
+  // the address holds from arvalid to the accept a cycle later, so the decode uses this copy
+  // instead of the late input
+  always_ff @(posedge cfg_clk) begin
+    read_address <= cfg_araddr;
+  end
+
+  assign read_word = read_address[11:2];
+  assign read_aligned = read_address[1:0] == 2'b00;
   assign read_register = read_aligned && read_word <= WORD_TIME_NOW;
   assign read_slice = read_aligned && read_word[9:6] == 4'h1 && 32'(read_word[5:3]) < SLICES;
   assign read_counter = read_slice || (read_aligned && read_word[9:3] == 7'b0000010);
+
+  // counter test of the live address for the ready
+  assign address_counter = cfg_araddr[1:0] == 2'b00
+                        && (cfg_araddr[11:5] == 7'b0000010
+                            || (cfg_araddr[11:8] == 4'h1 && 32'(cfg_araddr[7:5]) < SLICES));
   assign read_accept = read_ready && cfg_arvalid;
   assign read_pending = cfg_rvalid || count_wait != 3'd0;
 
@@ -191,7 +205,7 @@ module nat_regs #(
       count_wait <= 3'd0;
       count_select <= 7'd0;
     end else begin
-      read_ready <= stop_n && cfg_arvalid && !read_ready && !read_pending && !(read_counter && busy);
+      read_ready <= stop_n && cfg_arvalid && !read_ready && !read_pending && !(address_counter && busy);
       if (read_accept && read_counter) begin
         count_wait <= 3'(COUNT_WAIT);
         count_select <= {read_slice, read_slice ? read_word[5:3] : 3'd0, read_word[2:0]};
@@ -210,9 +224,9 @@ module nat_regs #(
     end
   end
 
-  // read data
+  // read data, loaded on the ready alone because arvalid holds from the cycle before and rvalid is low
   always_ff @(posedge cfg_clk) begin
-    if (read_accept && !read_counter) begin
+    if (read_ready && !read_counter) begin
       cfg_rdata <= read_register ? register_value : 32'h0;
     end else if (count_wait == 3'd1) begin
       cfg_rdata <= count_data;

@@ -233,7 +233,7 @@ module nat_top
     .clk            (clk),
     .rst_n          (recirc_rst_n),
     .scan_en        (scan_en),
-    .time_now       (time_now),
+    .time_low       (time_now[0]),
     .timeout_syn    (timeout_syn),
     .retry_interval (retry_interval),
     .result_valid   (result_valid),
