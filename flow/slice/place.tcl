@@ -6,6 +6,9 @@ read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_routing_layers -signal M2-M6 -clock M4-M6
 
+# repair uses LVT and SLVT like synthesis; RVT stays for hold buffers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* *_ASAP7_75t_R}
+
 # scan flops in place of plain ones
 source [file join [file dirname [info script]] .. common scan_swap.tcl]
 global_connect

@@ -5,7 +5,8 @@ foreach lib $::env(LIB_FILES) {
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG*}
+# repair uses LVT and SLVT like synthesis; RVT stays for hold buffers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* *_ASAP7_75t_R}
 set common [file join [file dirname [info script]] .. common]
 
 # scan flops in place of plain ones
