@@ -4,8 +4,9 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 set_thread_count $::env(THREADS)
 
-# slow corner, lvt first: the first library gives the units
-foreach vt {LVT SLVT RVT} {
+# slow corner, lvt first: the first library gives the units. Logic is LVT
+# with SLVT where a path needs it; RVT is kept for hold buffers in layout.
+foreach vt {LVT SLVT} {
   read_liberty \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
     $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
