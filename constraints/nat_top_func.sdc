@@ -49,9 +49,35 @@ set_max_delay 1666 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # scan ports
-# The chains carry nothing in functional mode and are timed at 10 ns in the shift
-# constraints; here they are timed as ordinary ports of clk with no outside delay.
+# The chains are timed at 10 ns in the shift constraints. In functional mode
+# scan_en holds every scan flop on its data input, so nothing from scan_in
+# reaches a register's state and scan_out is not observed; the slices' chains
+# also cross the die from the west edge, which one 833 ps cycle cannot carry.
+# The paths keep their port delays and are cut in this mode alone. The
+# equivalence check, which holds scan_en at 0 against RTL without scan, is
+# the proof that no scan input reaches a register or an output here. Chain 0
+# holds the register domain's flops, so its ports count from cfg_clk.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$clk_outside 0 $scan_inputs
-set_output_delay {*}$clk_outside 0 $scan_outputs
+set clk_scan_inputs {}
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne "scan_in\[0\]"} {
+    lappend clk_scan_inputs $port
+  }
+}
+set clk_scan_outputs {}
+foreach port [get_ports scan_out*] {
+  if {[get_full_name $port] ne "scan_out\[0\]"} {
+    lappend clk_scan_outputs $port
+  }
+}
+set_input_delay {*}$clk_outside -max 100 $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max 100 $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+set_input_delay {*}$cfg_outside -max 100 [get_ports {scan_in[0]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$cfg_outside -max 100 [get_ports {scan_out[0]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[0]}]
+set_false_path -from $scan_inputs
+set_false_path -to $scan_outputs

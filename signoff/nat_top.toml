@@ -41,3 +41,14 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and leaves reset through its own two-flop synchronizer"
+
+# The scan ports carry nothing in functional mode, where scan_en holds every
+# scan flop on its data input; the tester side is static there, so 100 ps
+# covers it.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0

@@ -98,15 +98,19 @@ foreach inst [$block getInsts] {
 
 # each clock gets chains of its own in proportion to its flops, at least one,
 # so that no chain crosses between clocks. The largest group takes what is left.
+# Clocks go in name order, so at the top cfg_clk takes scan_in[0], which its
+# constraints time against cfg_clk.
 set count [llength $chains]
 set total 0
-dict for {clock members} $groups {
+foreach clock [lsort [dict keys $groups]] {
+  set members [dict get $groups $clock]
   incr total [llength $members]
 }
 set shares {}
 set given 0
 set largest ""
-dict for {clock members} $groups {
+foreach clock [lsort [dict keys $groups]] {
+  set members [dict get $groups $clock]
   set share [expr {max(1, int(round(double($count) * [llength $members] / $total)))}]
   dict set shares $clock $share
   incr given $share
@@ -118,7 +122,8 @@ dict set shares $largest [expr {[dict get $shares $largest] + $count - $given}]
 
 # strips of equal size within each clock, in chain order
 set strips {}
-dict for {clock members} $groups {
+foreach clock [lsort [dict keys $groups]] {
+  set members [dict get $groups $clock]
   set members [lsort -integer -index 0 $members]
   set share [dict get $shares $clock]
   set position 0
