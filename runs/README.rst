@@ -1,0 +1,131 @@
+Runs
+====
+
+Each row is a run of the flow from committed files, or a trial named as such
+in its record. Slack is at SS in func mode with scan flops, clock gates, 5%
+OCV and the specification's uncertainty, on placement estimates with ideal
+clocks. Hold is read with ideal clocks and is repaired only after the clock
+tree. No run has reached global or detailed routing yet, so overflow and DRC
+columns hold the trial global routes where one was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1a
+     - f5e9e92
+     - slice
+     - synthesis
+     - -21.1 (ideal, before repair)
+     - -195.9
+     -
+     -
+     -
+     - 12,642 cells
+     - r01
+   * - 1b
+     - 257b825
+     - top
+     - synthesis
+     - -290.8 (ideal, before repair)
+     - -747,108
+     -
+     -
+     -
+     - 105,815 cells
+     - r01
+   * - 2a
+     - 9ab473a
+     - slice
+     - placement
+     - +60.0
+     - 0
+     - -8
+     - none (trial global route)
+     - not run
+     - 16,424 um2, 60.6%
+     - r02
+   * - 2b
+     - c8f6316
+     - slice
+     - placement
+     - +39.4
+     - 0
+     - -7.4
+     - not run
+     - not run
+     - 16,449 um2, 60.7%
+     - r02
+   * - 3
+     - 3d0cdf1
+     - top
+     - placement
+     - -29.9
+     - -47.0
+     - -3.2
+     - 0.0% (trial global route)
+     - not run
+     - 244,637 um2
+     - r03
+   * - 4a
+     - 32a4683
+     - top
+     - placement
+     - -128.6
+     - -281.7
+     - not read
+     - not run
+     - not run
+     - 241,733 um2
+     - r04
+   * - 4b
+     - 3f269ff
+     - slice
+     - placement
+     - +43.8
+     - 0
+     - -9.9
+     - not run
+     - not run
+     - 16,412 um2, 60.6%
+     - r02, r04
+   * - 4c
+     - 3f269ff
+     - top
+     - placement
+     - -27.3
+     - -27.3
+     - not read
+     - not run
+     - not run
+     - not read
+     - r04
+   * - 5
+     - 284c0b4
+     - top
+     - placement
+     - +32.5
+     - 0
+     - -6.8
+     - not run
+     - not run
+     - 241,284 um2
+     - r05
+
+Records:
+
+* r01_first_synthesis.rst: cell counts and the choice of eight slices
+* r02_slice_placement.rst: slice outline, macro row and placement
+* r03_top_floorplan.rst: band height, channel rows and the first top placement
+* r04_top_trim_and_thresholds.rst: top size and the threshold mix
+* r05_scan_ports.rst: scan ports in functional mode and the early sign-off run
