@@ -135,4 +135,4 @@ broken_floorplan = CHECK_SOURCE=$(2) CHECK_DESIGN=$(3) $(PNR) tests/cases/floorp
 
 # a picture of a placed or routed level: $(1) level, $(2) DEF, $(3) PNG
 picture = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(LEFS_$(1))" \
-  DEF_FILE=$(2) PNG_FILE=$(3) RESOLUTION=$(if $(filter nat_top,$(1)),0.3,0.12) openroad -no_splash -exit scripts/picture.tcl
+  DEF_FILE=$(2) PNG_FILE=$(3) RESOLUTION=$(if $(filter nat_top,$(1)),0.2,0.12) openroad -no_splash -exit scripts/picture.tcl
