@@ -168,10 +168,11 @@ module nat_crossbar
   logic [SLICES-1:0]      recirc_source_valid;
   slice_res_t             recirc_source_data [SLICES];
   logic [SLICES-1:0]      recirc_taken;
+  logic [SLICES-1:0]      column_retry;
 
   assign recirc_entry = {lane_needs_recirc[2], lane_req[2]};
 
-  // recirculation credits, granted a cycle ahead to one slice at a time
+  // recirculation credits, granted to one slice a cycle and held there until its hairpin starts
   logic [CREDIT_BITS-1:0] credits;
   logic [SLICES-1:0]      credit_above;
   logic [SLICES-1:0]      credit_pick;
@@ -181,8 +182,7 @@ module nat_crossbar
 
   assign credit_pick = SLICES'(rotate_first(32'(hairpin_wants), 32'(credit_above)));
 
-  // the credit of a grant still open this cycle is held back
-  assign grant_next = |hairpin_wants && credits > CREDIT_BITS'(|hairpin_grant);
+  assign grant_next = |hairpin_wants && credits != '0;
 
   always_comb begin
     credits_back = CREDIT_BITS'(|second_entered);
@@ -198,11 +198,11 @@ module nat_crossbar
       credit_above <= '0;
       hairpin_grant <= '0;
     end else begin
-      credits <= (|hairpin_loaded) ? credits_kept - 1'b1 : credits_kept;
+      credits <= grant_next ? credits_kept - 1'b1 : credits_kept;
       if (grant_next) begin
         credit_above <= SLICES'(after_grant(32'(credit_pick)));
       end
-      hairpin_grant <= grant_next ? credit_pick : '0;
+      hairpin_grant <= (hairpin_grant & ~hairpin_loaded) | (grant_next ? credit_pick : '0);
     end
   end
 
@@ -221,6 +221,8 @@ module nat_crossbar
     end
 
     logic                       column_valid;
+    logic                       column_to_recirc;
+    logic                       release_recirc;
 
     // arrivals from the lanes
     logic                       lane0_here;
@@ -373,9 +375,10 @@ module nat_crossbar
                      && (lane_req_head.pass == PASS_RETRY || port_room[lane_req_head.port])
                      && (!lane_head[ENTRY_BITS-1] || recirc_room);
 
+    // a waiting hairpin takes its credit early, so that it can start in the first cycle with room
+    assign hairpin_wants[k] = !hairpin_grant[k] && |(new_valid & new_hairpin);
+
     // the ports take turns, and so do the lane and the new descriptors, when both can start
-    assign hairpin_wants[k] = request_free && !hairpin_grant[k]
-                           && |(new_valid & new_ready & new_hairpin);
     assign pick1 = new_start[1] && (!new_start[0] || prefer_port1);
     assign pick0 = new_start[0] && !pick1;
     assign new_go = |new_start;
@@ -508,9 +511,11 @@ module nat_crossbar
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         column_valid <= 1'b0;
+        column_retry[k] <= 1'b0;
         credit_return[k] <= 1'b0;
       end else begin
         column_valid <= res_valid[k];
+        column_retry[k] <= res_valid[k] && res_data[k].kind == RESULT_RETRY;
         credit_return[k] <= recirc_credit[k];
       end
     end
@@ -528,13 +533,11 @@ module nat_crossbar
 
     // result queues behind the column register, which the arbiters can also take from
     logic [1:0] column_to_port;
-    logic       column_to_recirc;
     logic [1:0] release_port;
-    logic       release_recirc;
 
     assign column_to_port[0] = column_valid && column_res.kind == RESULT_VERDICT && column_res.port == 1'b0;
     assign column_to_port[1] = column_valid && column_res.kind == RESULT_VERDICT && column_res.port == 1'b1;
-    assign column_to_recirc = column_valid && column_res.kind != RESULT_VERDICT;
+    assign column_to_recirc = column_valid && column_res.kind != RESULT_VERDICT && !column_retry[k];
     assign release_recirc = column_valid && result_both && column_res.kind == RESULT_VERDICT;
     assign release_port[0] = column_valid && result_both && column_res.kind != RESULT_VERDICT
                           && column_res.port == 1'b0;
@@ -639,7 +642,7 @@ module nat_crossbar
     // offered only when the recirculation unit has room for its kind
     assign front_kind = (recirc_count != '0) ? recirc_head.kind : column_res.kind;
     assign front_port = (recirc_count != '0) ? recirc_head.port : column_res.port;
-    assign recirc_source_data[k] = recirc_held ? recirc_head : column_res;
+    assign recirc_source_data[k] = (recirc_held && !column_retry[k]) ? recirc_head : column_res;
     assign recirc_source_valid[k] = (recirc_count != '0 || column_to_recirc)
                                  && (front_kind == RESULT_SECOND ? second_space : verdict_space[front_port]);
 
@@ -671,18 +674,25 @@ module nat_crossbar
 
   // results for the recirculation unit, registered on the way
   logic [SLICES-1:0] recirc_above;
+  logic [SLICES-1:0] recirc_pick;
   logic [SLICES-1:0] recirc_grant;
+  logic              retry_arrived;
+  logic              recirc_queued;
   logic              recirc_found;
   slice_res_t        recirc_chosen;
   logic              result_clk;
 
-  assign recirc_grant = SLICES'(rotate_first(32'(recirc_source_valid), 32'(recirc_above)));
-  assign recirc_found = |recirc_source_valid;
+  // a retry result has no queue entry and goes first, which works because only one retry is in flight
+  assign retry_arrived = |column_retry;
+  assign recirc_queued = |recirc_source_valid;
+  assign recirc_pick = SLICES'(rotate_first(32'(recirc_source_valid), 32'(recirc_above)));
+  assign recirc_grant = retry_arrived ? column_retry : recirc_pick;
+  assign recirc_found = retry_arrived || recirc_queued;
 
   always_comb begin
     recirc_chosen = '0;
     for (int i = 0; i < SLICES; i++) begin
-      recirc_taken[i] = recirc_grant[i];
+      recirc_taken[i] = recirc_pick[i] && !retry_arrived;
       if (recirc_grant[i]) begin
         recirc_chosen = recirc_chosen | recirc_source_data[i];
       end
@@ -694,8 +704,8 @@ module nat_crossbar
       recirc_above <= '0;
       result_valid <= 1'b0;
     end else begin
-      if (recirc_found) begin
-        recirc_above <= SLICES'(after_grant(32'(recirc_grant)));
+      if (recirc_queued && !retry_arrived) begin
+        recirc_above <= SLICES'(after_grant(32'(recirc_pick)));
       end
       result_valid <= recirc_found;
     end

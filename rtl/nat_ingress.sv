@@ -197,10 +197,9 @@ module nat_ingress
       out_req.set = hash[7:0];
     end
 
-    // results that may come back to the recirculation unit
-    assign needs_recirc = (second_req.pass == PASS_RETRY)
-                       || (second_req.pass == PASS_NEW
-                           && (second_req.hairpin || (second_req.desc.dir == DIR_V4 && opening_syn)));
+    // results that need a recirculation result entry (a retry result bypasses it)
+    assign needs_recirc = second_req.pass == PASS_NEW
+                       && (second_req.hairpin || (second_req.desc.dir == DIR_V4 && opening_syn));
 
     nat_fifo #(
       .WIDTH (ENTRY_BITS),

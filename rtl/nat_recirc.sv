@@ -144,6 +144,18 @@ module nat_recirc
 
   // verdict queues, one per port
   logic [VERDICT_COUNT_BITS-1:0] verdict_count [2];
+  logic [1:0]                    verdict_kept;
+  logic [1:0]                    verdict_clear;
+
+  // one retry in flight, holding an entry of its port's verdict queue from its choice to its result
+  logic retry_busy;
+  logic retry_busy_port;
+  logic retry_port;
+  logic retry_found;
+  logic retry_go;
+
+  assign verdict_kept[0] = retry_busy ? !retry_busy_port : retry_found && !retry_port;
+  assign verdict_kept[1] = retry_busy ? retry_busy_port : retry_found && retry_port;
 
   // verdict queues, no bypass
   for (genvar port = 0; port < 2; port++) begin : g_verdict
@@ -174,11 +186,17 @@ module nat_recirc
     assign verdict_slot[port] = head[VERDICT_BITS+3:VERDICT_BITS];
     assign verdict_data[port] = head[VERDICT_BITS-1:0];
 
-    // room also for the result waiting in the input register
-    assign verdict_space[port] = verdict_count[port]
-                               + VERDICT_COUNT_BITS'(result_valid && result.kind != RESULT_SECOND
-                                                     && result.port == 1'(port))
-                               < VERDICT_COUNT_BITS'(VERDICT_DEPTH);
+    // room also for the result waiting in the input register and for the retry's result
+    logic incoming;
+
+    assign incoming = result_valid && result.kind != RESULT_SECOND && result.port == 1'(port);
+    assign verdict_space[port] = (VERDICT_COUNT_BITS+1)'(verdict_count[port])
+                               + (VERDICT_COUNT_BITS+1)'(incoming)
+                               + (VERDICT_COUNT_BITS+1)'(verdict_kept[port])
+                               < (VERDICT_COUNT_BITS+1)'(VERDICT_DEPTH);
+
+    // the crossbar may take one more result in the cycle a retry leaves
+    assign verdict_clear[port] = verdict_count[port] == '0 && !incoming;
   end
 
   // second passes
@@ -206,7 +224,6 @@ module nat_recirc
   logic       prefer_retry;
   logic       send_second;
   logic       send_retry;
-  logic       retry_found;
   logic [3:0] retry_slot;
 
   // one-hot grant: the lowest request above the last grant, else the lowest request
@@ -259,10 +276,11 @@ module nat_recirc
     end
   end
 
-  assign lane_valid = second_count != '0 || retry_found;
-  assign send_second = second_count != '0 && !(retry_found && prefer_retry);
+  assign retry_go = retry_found && !retry_busy && verdict_clear[retry_port];
+  assign lane_valid = second_count != '0 || retry_go;
+  assign send_second = second_count != '0 && !(retry_go && prefer_retry);
   assign second_pop = lane_ready && send_second;
-  assign send_retry = lane_ready && !send_second && retry_found;
+  assign send_retry = lane_ready && !send_second && retry_go;
 
   always_comb begin
     lane_req = '0;
@@ -273,7 +291,7 @@ module nat_recirc
     end else begin
       lane_req.pass = PASS_RETRY;
       lane_req.slot = retry_slot;
-      lane_req.port = entry_port[retry_slot];
+      lane_req.port = retry_port;
       lane_req.desc = entry_desc[retry_slot];
     end
   end
@@ -285,10 +303,20 @@ module nat_recirc
       retry_grant <= '0;
       retry_found <= 1'b0;
       retry_slot <= 4'd0;
+      retry_port <= 1'b0;
+      retry_busy <= 1'b0;
+      retry_busy_port <= 1'b0;
     end else begin
       retry_grant <= next_grant;
       retry_found <= next_found;
       retry_slot <= next_slot;
+      retry_port <= entry_port[next_slot];
+      if (send_retry) begin
+        retry_busy <= 1'b1;
+        retry_busy_port <= retry_port;
+      end else if (take_retry) begin
+        retry_busy <= 1'b0;
+      end
       if (second_pop) begin
         prefer_retry <= 1'b1;
       end else if (send_retry) begin
