@@ -6,8 +6,8 @@ requirements and the plan, each working concrete cases through it. Rows R1 to
 R20 are the faults they showed in the plan, and rows C1 to C5 those shown in
 the plan once the first fixes were in. Each row gives the failing case, the
 fix now in the specification, and the test or run that covers it. Tests are
-those of the testbench, run with ``+test=NAME``, and the protocol models run
-under ``make model``.
+named as the testbench prints them, within the runs chosen with
+``+test=NAME``. The protocol models run under ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +27,8 @@ under ``make model``.
        use. The credit is checked in the crossbar and returns when the second
        pass enters a lane.
      - message model (``SHARED_LANE`` gives the deadlock),
-       ``recirculation`` run, ``R1_all_hairpin_traffic``,
-       ``R1_second_pass_behind_new_descriptor``
+       ``R1_all_hairpin_traffic``, ``R1_second_pass_behind_new_descriptor``
+       and ``retry_behind_second_pass`` in the ``recirculation`` run
    * - R2
      - One free way, two IPv6 SYNs of new sessions two cycles apart. The
        second does not see the first's insert at stage 3, so both take the
@@ -37,7 +37,8 @@ under ``make model``.
      - Tuple, valid bit, way and insert decision of the operation one slot
        ahead join the stage 3 compare, free-way test and victim choice.
      - pipeline model (``NO_KEY_FORWARD`` gives a counterexample),
-       ``R2_two_syns_one_set``, ``R2_packet_two_cycles_after_insert``
+       ``R2_two_syns_one_set`` and ``R2_packet_two_cycles_after_insert`` in
+       the ``latency`` run
    * - R3
      - Packets of one session four cycles apart with an idle slot between. The
        second reads before the first writes and nothing forwards the write, so
@@ -47,8 +48,8 @@ under ``make model``.
      - The last bank write is held one more cycle and replaces read data at
        stage 3. Sweep slots pass through the same forwarding.
      - pipeline model (``NO_HELD_WRITE``), ``two_cycle_update_rule``,
-       ``R3_spacing_with_sweeper_slots``,
-       ``R3_packet_four_cycles_after_insert``
+       ``R3_spacing_with_sweeper_slots`` and
+       ``R3_packet_four_cycles_after_insert`` in the ``latency`` run
    * - R4
      - Hairpinned connection. The second pass is an IPv4 SYN that misses and
        parks, and nothing can create its session, so it is rejected after six
@@ -56,7 +57,7 @@ under ``make model``.
      - serious
      - A second-pass SYN that misses is inserted in ``V4_INIT``. Only new
        IPv4 SYNs park.
-     - ``hairpin`` run, ``R4_hairpin_connection``
+     - ``R4_hairpin_connection`` in the ``hairpin`` run
    * - R5
      - A hairpinned packet whose outbound pass drops gets no verdict, or its
        second pass hits the reverse session and forwards it.
@@ -64,7 +65,8 @@ under ``make model``.
      - An outbound pass that drops makes its own verdict, sends no second pass
        and returns its credit.
      - ``R5_hairpinned_miss``, ``R5_hairpinned_syn_set_full``,
-       ``R5_hairpinned_out_of_window``, ``R5_credits_return``
+       ``R5_hairpinned_out_of_window``, ``R5_second_pass_miss`` and
+       ``R5_credits_return`` in the ``hairpin`` run
    * - R6
      - A retry is in flight when its entry expires. The slot is reused and the
        retry's hit gives the old SYN a second verdict. With the port not
@@ -74,8 +76,8 @@ under ``make model``.
        a retry in flight is neither retried nor expired, and expiry is decided
        on the retry's result.
      - message model (``RETRY_BEFORE_HELD``, ``EXPIRE_IN_FLIGHT``),
-       ``R6_pending_held_across_expiry``, ``R6_retry_in_flight_at_expiry``,
-       ``R6_final_before_held``
+       ``R6_pending_held_across_expiry``, ``R6_retry_in_flight_at_expiry`` and
+       ``R6_final_before_held`` in the ``pending`` run
    * - R7
      - IR split of 1.6% top and 0.8% slice. A slice clock buffer next to the
        band could see 2.5% at 1.25 times virus power, against 2%.
@@ -90,13 +92,15 @@ under ``make model``.
      - serious
      - The ready outputs fall from the reset stop signal, ahead of the logic
        behind them. The interface specification gives the edge.
-     - ``reset_core`` run, ``R8_core_reset_light_traffic``,
-       ``R8_accepted_descriptors_answered_or_discarded``
+     - ``R8_core_reset_light_traffic`` and
+       ``R8_accepted_descriptors_answered_or_discarded`` in the ``reset_core``
+       run, which checks the ready edge
    * - R9
      - Latency was counted as 13 cycles, without the wait for a read slot.
      - minor
-     - Counted as 14 of the 16 allowed.
-     - ``latency`` run, ``FIGURE verdict_latency_cycles``
+     - Counted with the slot wait. The design takes 15 of the 16 allowed.
+     - ``latency_isolated`` in the ``latency`` run
+       (``FIGURE verdict_latency_cycles``)
    * - R10
      - No run can access every macro every cycle (at most 62.5% of
        macro-cycles), so simulated activity understates macro power.
@@ -108,7 +112,8 @@ under ``make model``.
      - Hairpin second passes took ingress lanes from new descriptors.
      - minor
      - A third ingress lane for recirculation.
-     - ``virus`` and ``recirculation`` runs with both inputs full
+     - ``virus`` and ``R1_all_hairpin_traffic`` (``recirculation`` run)
+       with both inputs full
    * - R12
      - Settings, counters, time and reset ran up to 1 mm from the register
        block in one cycle.
@@ -120,39 +125,40 @@ under ``make model``.
      - minor
      - ``cfg_arready`` stays low for counter addresses while the core is in
        reset or clearing.
-     - ``R13_counter_read_after_clear``
+     - ``R13_counter_read_after_clear`` in the ``reset_core`` run
    * - R14
      - A register reset in mid-traffic changed settings under descriptors in
        flight.
      - minor
      - Each descriptor uses the settings it sampled at ingress and slice
        entry.
-     - ``reset_cfg`` run, ``C2_register_reset_mid_traffic``
+     - ``C2_register_reset_mid_traffic`` in the ``reset_cfg`` run
    * - R15
      - A ready input cannot go straight into a register at one transfer a
        cycle.
      - minor
      - A ready input drives only its output register's load enable.
-     - port budgets in sign-off timing, ``backpressure`` run
+     - port budgets in sign-off timing, ``verdict_ports_random_ready`` in the
+       ``backpressure`` run
    * - R16
      - A slice fed a descriptor every slot never swept, so 16-bit times could
        wrap and expired sessions look fresh.
      - minor
      - The sweeper takes a slot every 4,096 cycles whatever the load.
-     - ``sweeper_ages_sessions``, ``virus`` run
+     - ``sweeper_ages_sessions`` in the ``directed`` run, ``virus`` run
    * - R17
      - Twelve upright macros in a 213 um slice left six pin channels of about
        2 um for about 534 pins each.
      - serious
      - The four 256x64 macros stack two high, so ten columns leave five
-       channels of about 9 um.
+       channels, 7.5 to 7.9 um wide at 62% utilization.
      - slice global route (no overflow) and hold repair, recorded in runs/
    * - R18
      - A 52 um band had about as many horizontal tracks as nets at its busiest
        cut, before any local wiring.
      - serious
-     - Band first estimated at 100 um (die about 900 by 380 um), with a two-level
-       verdict arbiter as the fallback.
+     - A band of 100 um (die 886.0 by 378.8 um), with a two-level verdict
+       arbiter as the fallback.
      - top global-route congestion and overflow, recorded in runs/
    * - R19
      - The top grid's share rested on an unsized mesh. The measured ASAP7
@@ -166,13 +172,14 @@ under ``make model``.
        flops on eight chains).
      - minor
      - 16 chains of the top's own, its size taken from its first synthesis.
-     - scan shift simulation through every chain
+       They hold from about 200 to 2,636 flops, a slice's 892 or 893.
+     - chain lengths in the scan stitch report
    * - C1
      - With the recirculation lane served first, steady hairpin traffic to one
        slice starves the port traffic queued for it.
      - serious
      - Lane and new-descriptor queue take turns when both can start.
-     - ``C1_recirculation_and_port1_share_a_slice``
+     - ``C1_recirculation_and_port1_share_a_slice`` in the ``hairpin`` run
    * - C2
      - The asynchronous assertion of a synchronized reset reached synchronous
        logic between clock edges, and ready could fall in the same cycle as
@@ -180,29 +187,30 @@ under ``make model``.
      - serious
      - Two plain flops after each synchronizer. Ready is forced low a cycle
        ahead of the reset of the logic behind it.
-     - ``reset_core`` and ``reset_cfg`` runs,
-       ``C2_register_reset_mid_traffic``
+     - ``core_reset_with_verdicts_waiting`` (``reset_core`` run) and
+       ``C2_register_reset_mid_traffic`` (``reset_cfg`` run), which check the
+       ready and verdict edges
    * - C3
      - One result queue per slice. A verdict waiting for one port blocks the
        other port's verdicts, capping throughput at about 1,875 per 1,000
        cycles against the goal of 1,900.
      - serious
      - Separate result queues per verdict port and for the recirculation
-       unit.
-     - ``workload`` run, ``C3_random_hashing_throughput``,
-       ``C3_verdict0_held_port1_flows``
+       unit, and a new-descriptor queue per port.
+     - ``C3_random_hashing_throughput`` in the ``workload`` run (1,949
+       verdicts per 1,000 cycles), ``C3_verdict0_held_port1_flows`` in the
+       ``backpressure`` run
    * - C4
      - A window scale of 0 could not be told from an absent option, so
        scaling turned on when only one side had offered it.
      - serious
      - The value 15 means absent, and scaling is on only when both SYNs
        carried the option.
-     - ``C4_window_scale_absent``
+     - ``C4_window_scale_absent`` in the ``directed`` run
    * - C5
      - The M8/M9 mesh alone used the top's whole 1.0% (7 mV), leaving nothing
        for the band's own grid under the crossbar.
      - serious
      - 4 mV for the mesh (about 1.1 ohm a square), 3 mV for a south-band grid
-       from M7 to M1, and the early IR run with the band's cell loads. Not
-       built yet.
+       from M7 to M1, and the early IR run with the band's cell loads.
      - early top-grid IR run with the band's loads, top sign-off IR

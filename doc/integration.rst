@@ -64,9 +64,17 @@ Scan
 
 Scan is full, with mux-D flops. ``scan_en`` selects the shift path and
 ``test_mode`` is held at 1 through both shift and capture. The block has
-``16 + 4 * SLICES`` chains (48 at eight slices), each of about 1,200 flops. The
-chains are ``scan_in[i]`` to ``scan_out[i]``, and chains 16 and above pass
-straight through the slices. The scan pins are on the west edge, in pairs.
+``16 + 4 * SLICES`` chains (48 at eight slices), ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 15 are the top's own and hold from about 200
+flops (chain 0) to 2,636. Chains 16 and above pass straight through the
+slices, four to a slice, with 892 or 893 flops each. The register domain's
+flops form chain 0, which is timed against ``cfg_clk``. The scan pins are on
+the west edge, in pairs.
+
+In functional mode ``scan_en`` must be held at 0, which holds every scan flop
+on its data input, and ``scan_out`` is not observed. The top's functional
+constraints cut the paths of the scan ports and give them port budgets of
+100 ps.
 
 Power
 -----
@@ -125,5 +133,5 @@ The SRAM macros have only a typical timing view, which sign-off derates by
 1.8 mW for a 256x64 at one access a cycle). Every timing, power and IR figure
 that involves the macros is therefore an estimate. The IR maps use the
 power-virus run with every macro charged its specified power. Until the top
-has been routed, the band height (100 um), the die size (about 900 by 380 um)
-and the net count at the band's busiest cut are estimates.
+has been routed, the net count at the band's busiest cut, from which the band
+height of 100 um was chosen, is an estimate. The die is 886.0 by 378.8 um.

@@ -13,14 +13,17 @@ Streams
 A descriptor is accepted on the rising ``clk`` edge at which ``descN_valid`` and
 ``descN_ready`` are both high, and a verdict is taken on the edge at which
 ``verdictN_valid`` and ``verdictN_ready`` are both high. Once raised,
-``verdictN_valid`` stays high with stable data until the verdict is taken. The
+``verdictN_valid`` stays high with stable data until the verdict is taken or a
+core reset clears it. The
 block never depends on ``descN_valid`` to raise ``descN_ready``. Every stream
 data and valid input goes straight into a register, every stream output comes
-straight from a register, and ``verdictN_ready`` only enables the load of the
-port's output register, so each port moves at most one verdict a cycle.
+straight from a register. The load enable of each verdict output register is
+``verdictN_ready`` or not ``verdictN_valid``, and ``verdictN_ready`` drives
+nothing else, so each port moves at most one verdict a cycle.
 
-``descN_ready`` is low while ``CTRL.enable`` is 0, while the core is in reset
-or clearing its sessions, and while the ingress lane of that port has no room.
+``descN_ready`` is low while ``CTRL.enable`` is 0, while either domain is in
+reset, while the core is clearing its sessions, and while the ingress lane of
+that port has no room.
 Every accepted descriptor gets exactly one final verdict on the port it came
 from, unless a core reset discards it. A parked IPv4 SYN gets a held verdict
 before its final verdict, on the same port.
@@ -115,7 +118,8 @@ Top ports
      - in
      - 1
      -
-     - scan shift enable
+     - scan shift enable, 0 in ``func`` mode, which holds every scan flop on
+       its data input
    * - ``test_mode``
      - in
      - 1
@@ -123,10 +127,14 @@ Top ports
      - test mode, bypasses the reset synchronizers and holds the SRAMs idle
    * - ``scan_in``, ``scan_out``
      - in, out
-     - ``16 + 4 * SLICES``
-     - ``clk`` in ``shift``
-     - scan chains, of which 0 to 15 are the top's, chains ``16 + 4*i`` to
-       ``16 + 4*i + 3`` those of slice ``i``
+     - ``16 + 4 * SLICES`` (48)
+     - ``clk`` in ``shift``, chain 0 ``cfg_clk``
+     - scan chains, of which 0 to 15 are the top's (about 200 flops in chain
+       0, which holds the register domain's flops, and up to 2,636 in the
+       others), and ``16 + 4*i`` to ``16 + 4*i + 3`` those of slice ``i``
+       (892 or 893 flops each). ``scan_out`` is not observed in ``func`` mode,
+       and the functional constraints cut these paths with port budgets of
+       100 ps.
 
 Pin order
 ~~~~~~~~~
@@ -240,13 +248,13 @@ Verdict
      - session state after the packet
    * - 34:32
      - ``handle_slice``
-     - slice of the session
+     - slice that processed the descriptor
    * - 36:35
      - ``handle_way``
-     - way of the session
+     - way of the session, 0 when ``handle_valid`` is 0
    * - 44:37
      - ``handle_set``
-     - set of the session
+     - set of the session, 0 when ``handle_valid`` is 0
    * - 45
      - ``handle_valid``
      - 1 when the verdict names a session that was hit or inserted
@@ -325,9 +333,12 @@ Verdict
 ``state_before`` is ``CLOSED`` on a miss. ``state_after`` is the new state on a
 hit or insert, the unchanged state on a window drop, and ``CLOSED`` on any
 verdict without a session. ``handle_valid`` is 1 exactly when a session was hit
-or inserted, and the handle fields are 0 otherwise. A held, pending-full or
-reject verdict carries the tag, the tuple and ``CLOSED`` in both state fields.
-A final verdict produced by a retry is the verdict of that retry's lookup.
+or inserted. On every verdict made in a slice the crossbar fills
+``handle_slice`` with the slice that processed the descriptor, also when
+``handle_valid`` is 0, and ``handle_way`` and ``handle_set`` are 0 then. A
+held, pending-full or reject verdict carries the tag, the tuple, ``CLOSED`` in
+both state fields and zero handle fields. A final verdict produced by a retry
+is the verdict of that retry's lookup, with the slice that made it.
 
 Slice ports
 -----------
@@ -487,9 +498,12 @@ not listed read 0 and ignore writes. ``cfg_wstrb`` is honoured byte by byte.
 A write or read to an unmapped or misaligned address is ignored or reads 0, and
 gets ``SLVERR`` (2'b10). A write to a read-only register is ignored and gets
 ``OKAY``. Counters are 32 bits, wrap, and are cleared by the core reset only.
-``cfg_awready`` and ``cfg_wready`` rise together once both the address and the
-data channel are valid, so a write is accepted as one transfer. The slave holds
-one write and one read at a time.
+``cfg_awready`` and ``cfg_wready`` rise together for one cycle, in the cycle
+after both the address and the data channel are valid, so a write is accepted
+as one transfer. ``cfg_arready`` likewise rises for one cycle after
+``cfg_arvalid``, and is low while the read channel is idle. The slave holds one
+write and one read at a time. A register read returns ``cfg_rvalid`` in the
+cycle after its acceptance, and a counter read 4 ``cfg_clk`` cycles after it.
 
 .. list-table::
    :header-rows: 1
@@ -662,13 +676,15 @@ Where requests meet
      - Processed in the order accepted, each seeing the updates of the ones
        before. Their verdicts leave in that order unless one is hairpinned or
        parked.
-   * - Descriptors of one session, or of one set, on both ports in one cycle
-     - When both reach the crossbar in the same cycle (always so when both
-       ingress lanes hold nothing older), port 0 is processed first and port 1
-       sees its update, so of two opening SYNs for one free way, port 0's is
-       inserted and port 1's gets ``REASON_SET_FULL``, or hits if it is the
-       same session. Otherwise the order is free, and the one processed second
-       sees the first's update.
+   * - Descriptors of one session, or of one set, on both ports
+     - The ingress lanes pop independently, so under load the two can reach
+       their slice in either order, and the one processed second sees the
+       first's update. Only when both reach the crossbar in the same cycle is
+       port 0 processed first, so of two opening SYNs for one free way, port
+       0's is inserted and port 1's gets ``REASON_SET_FULL``, or hits if it is
+       the same session.
+   * - Descriptors of both ports for one slice
+     - Taken in turn when both can start.
    * - Verdicts of different sessions
      - Order free, within a port and across ports.
    * - A second pass or retry and a new descriptor for one slice
@@ -687,7 +703,8 @@ Where requests meet
    * - A retry against the SYN timeout
      - Decided on the retry's result. A hit gives the final verdict of the
        hit even after ``TIMEOUT_SYN`` has passed. A miss gives a reject once
-       ``(time_now - park_time) mod 2^16 >= TIMEOUT_SYN``, else another retry.
+       the entry has counted ``TIMEOUT_SYN`` ticks of ``time_now`` since its
+       park, else another retry.
    * - An IPv6 SYN that creates the session of a parked IPv4 SYN
      - The parked SYN's next retry after the insert hits. The held verdict is
        always taken before the final verdict.
@@ -706,17 +723,17 @@ Where requests meet
        ``descN_ready``, and the descriptors already accepted get their
        verdicts.
    * - A verdict port held not ready
-     - Its result queues fill. The other port's verdicts keep flowing until
-       the next request of every slice needs room in a full queue of the
-       blocked port, because each slice takes its requests in order. Both
-       ``descN_ready`` then fall when the ingress lanes fill.
+     - Its result queues and then its new-descriptor queues fill, and its
+       ``descN_ready`` falls when its ingress lane fills. The other port keeps
+       flowing, because each slice has a result queue and a new-descriptor
+       queue for each port. With ``verdict0_ready`` held low, port 1 gives
+       990 verdicts per 1,000 cycles in the backpressure run.
 
 Reset edges
 ~~~~~~~~~~~
 
-The cycle counts in this table are edges of the named clock counted from the
-first rising edge after the reset input changes. An entry marked "(cycle count
-follows the RTL)" is filled in from the RTL and the testbench's reset runs.
+Edges are rising edges of the named clock, counted from the first one after
+the reset input changes.
 
 .. list-table::
    :header-rows: 1
@@ -726,35 +743,44 @@ follows the RTL)" is filled in from the RTL and the testbench's reset runs.
      - Edge
    * - ``rst_n`` falls
      - ``desc0_ready`` and ``desc1_ready`` low
-     - (cycle count follows the RTL) ``clk``
+     - ``clk`` 3
    * - ``rst_n`` falls
-     - ``verdictN_valid`` low, queues and pending table cleared
-     - (cycle count follows the RTL) ``clk``
+     - ``STATUS.busy`` set, ``cfg_arready`` held low for counters
+     - ``clk`` 3
    * - ``rst_n`` falls
-     - ``STATUS.busy`` reads 1, ``cfg_arready`` held low for counters
-     - (cycle count follows the RTL) ``cfg_clk``
+     - waiting ``verdictN_valid`` cleared, units and slices in reset
+     - ``clk`` 6
    * - ``rst_n`` rises
-     - session clear ends
-     - (cycle count follows the RTL) ``clk``, of which 256 clear cycles
+     - slices leave reset and start the session clear
+     - ``clk`` 7
    * - ``rst_n`` rises
-     - ``desc0_ready`` and ``desc1_ready`` may rise (``enable`` 1)
-     - (cycle count follows the RTL) ``clk``
+     - session clear ends (256 clear cycles)
+     - ``clk`` 263
    * - ``rst_n`` rises
-     - ``STATUS.busy`` reads 0, counter reads accepted
-     - (cycle count follows the RTL) ``cfg_clk``
+     - ``desc0_ready`` and ``desc1_ready`` high (``enable`` 1), first
+       descriptor taken at edge 267
+     - ``clk`` 266
+   * - ``rst_n`` rises
+     - ``STATUS.busy`` reads 0
+     - ``cfg_clk`` 134
+   * - ``rst_n`` rises
+     - counter reads accepted
+     - ``cfg_clk`` 135
    * - ``cfg_rst_n`` falls
-     - ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low
-     - (cycle count follows the RTL) ``cfg_clk``
+     - ``cfg_awready`` and ``cfg_wready`` low (``cfg_arready`` is low
+       while idle)
+     - ``cfg_clk`` 2 at the latest
    * - ``cfg_rst_n`` falls
      - registers at reset values, ``enable`` 0
-     - (cycle count follows the RTL) ``cfg_clk``
+     - ``cfg_clk`` 4
    * - ``cfg_rst_n`` falls
      - ``desc0_ready`` and ``desc1_ready`` low
-     - (cycle count follows the RTL) ``clk``
+     - ``clk`` 4 when the first ``clk`` edge is also a ``cfg_clk`` edge,
+       else ``clk`` 5
    * - ``cfg_rst_n`` rises
-     - first AXI4-Lite transfer can be accepted
-     - (cycle count follows the RTL) ``cfg_clk``
+     - a write held through the reset is accepted
+     - ``cfg_clk`` 7
 
-A descriptor accepted before ``descN_ready`` fell for a core reset gets no
+Descriptors taken at ``clk`` edges 1 to 3 after ``rst_n`` falls get no
 verdict. A core reset leaves the registers, and a register reset leaves the
 sessions, the pending entries and the counters, as they are.

@@ -26,26 +26,30 @@ Levels
      - Module
      - Copies
      - Sign-off configuration
-     - Planned instances
+     - Synthesized cells (registers)
+     - Placed instances
    * - slice
      - ``nat_slice``
      - ``SLICES``
      - ``signoff/nat_slice.toml``
-     - 33,000
+     - 12,115 (3,569)
+     - 16,901 with taps and macros
    * - top
      - ``nat_top``
      - 1
      - ``signoff/nat_top.toml``
-     - 35,000 of its own (40,000 to 45,000 by its flop count)
+     - 82,728 (39,732) of its own
+     - 115,948 without the slices
 
-``SLICES`` is the only parameter of ``nat_top``. It is planned at 8 and
-accepted from 5 to 8. After the first synthesis of both levels it is set to the
-value whose estimated placed total (slice cells times ``SLICES`` plus the
-top's, with the growth seen from synthesis to placement) comes nearest 300,000
-instances. All logic works for every value in that range, so no code assumes a
-power of two. The slice is chosen from the upper half of the hash as
-``(h[31:16] * SLICES) >> 16`` and the set is ``h[7:0]``. ``nat_slice`` has no
-parameters and does not know its own index.
+The counts are measured on the synthesized netlists and the placed layouts of
+both levels. ``SLICES`` is the only parameter of ``nat_top`` and is accepted
+from 5 to 8.
+It is set to the value whose placed total comes nearest 300,000 instances,
+which is 8, the top of the range (about 251,000 instances in all). Eight is
+also the only value that meets the throughput goal. All logic works for every
+value in the range, so no code assumes a power of two. The slice is chosen
+from the upper half of the hash as ``(h[31:16] * SLICES) >> 16`` and the set is
+``h[7:0]``. ``nat_slice`` has no parameters and does not know its own index.
 
 Clocks
 ------
@@ -85,7 +89,7 @@ register outside the two synchronizers uses a synchronous reset or none.
 
 Core reset alone
    ``desc0_ready`` and ``desc1_ready`` are registered from the stop signal, so
-   they fall at least one cycle before any logic behind them is reset. A
+   they fall three cycles before the logic behind them is reset. A
    descriptor accepted before the ready outputs fell is discarded by the reset
    and gets no verdict. Every queue, the pending table, the counters and the
    time base are cleared. When the reset is released, each slice clears the valid bit of
@@ -129,12 +133,19 @@ Modes
      - both clock ports at 10 ns from the tester
 
 Scan is full. Mux-D scan flops replace the plain flops after the floorplan and
-placement stitches them. Each slice has four chains and the top 16 of its own,
-about 1,200 flops each, which is 12 us for a load at 100 MHz. The slices'
-chains go straight to top ports, so the top has ``16 + 4 * SLICES`` chains.
-Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper with their
-test enable tied to ``scan_en``. The SRAM chip enables are held low while
+placement stitches them. Each slice has four chains of 892 or 893 flops, and
+the top has 16 of its own, which hold from about 200 (chain 0) to 2,636 flops.
+The longest takes 26 us to load at 100 MHz. The slices' chains go straight to
+top ports, so the top has ``16 + 4 * SLICES`` chains (48). The register
+domain's flops form chain 0, which is timed against ``cfg_clk``. Clock gates
+are ``ICGx*`` cells behind the ``clock_gate`` wrapper with their test enable
+tied to ``scan_en``. The SRAM chip enables are held low while
 ``test_mode`` is 1. SRAM clocks are never gated.
+
+In ``func`` mode ``scan_en`` is 0 and holds every scan flop on its data input,
+and ``scan_out`` is not observed. The functional constraints of the top
+therefore cut the paths of the scan ports and give them port budgets of
+100 ps.
 
 Units
 -----
@@ -152,15 +163,16 @@ Units
        picking slice and set, with a four-entry queue per lane
    * - ``nat_crossbar``
      - top
-     - per slice a four-entry new-descriptor queue that takes two writes a
-       cycle, a two-entry recirculation lane, the request register, the result
-       queues (one per verdict port and one for the recirculation unit), the
-       credit pool, a verdict arbiter per port, and register stages for the
-       shared signals near each slice column
+     - per slice a two-entry new-descriptor queue for each port with a bypass
+       into the request register, a two-entry recirculation lane, the request
+       register, result queues of four entries for each verdict port and one
+       entry for the recirculation unit, the credit pool, a verdict arbiter per
+       port, and register stages for the shared signals near each slice column
    * - ``nat_recirc``
      - top
-     - recirculation queue for second passes, pending-SYN table of 16 entries,
-       verdict queues for held, final and reject verdicts
+     - second-pass queue of eight entries, pending-SYN table of 16 entries,
+       verdict queues of two entries per port for held, final and reject
+       verdicts
    * - ``nat_regs``
      - top
      - AXI4-Lite slave, configuration registers and counter read-out, in
@@ -430,19 +442,22 @@ state ``V4_INIT`` rather than parked, because its outbound pass has shown that
 the connection starts inside.
 
 A new opening SYN from the IPv4 side that misses is parked. The recirculation
-unit stores it in a free entry of the 16-entry pending table, records
-``time_now`` as its park time and sends a held verdict (``ACTION_HELD``,
-``REASON_PARKED``, states ``CLOSED``, no handle) at once. If the table is full
-it sends a drop with ``REASON_PENDING_FULL`` instead. An entry is retried only
-after its held verdict has left its verdict port, and then every
-``RETRY_INTERVAL`` cycles, with ``PASS_RETRY`` and its slot number. An entry
-with a retry in flight is neither retried nor expired. When the retry's result
-returns:
+unit stores it in a free entry of the 16-entry pending table, where a counter
+starts counting the ticks of ``time_now`` since the park, and sends a held
+verdict (``ACTION_HELD``, ``REASON_PARKED``, states ``CLOSED``, handle fields
+0) at once. If the table is full it sends a drop with ``REASON_PENDING_FULL``
+instead. An entry's retry interval starts when its held verdict has left its
+verdict port, and the entry is retried with ``PASS_RETRY`` and its slot number
+each time ``RETRY_INTERVAL`` cycles have passed. The table has at most one
+retry in flight, and entries that are due take turns. A retry is sent only
+when the recirculation unit's verdict queue for its port is empty, and it
+keeps an entry of that queue until its result returns. An entry with a retry
+in flight is neither retried nor expired. When the retry's result returns:
 
 * A verdict with a reason other than ``REASON_MISS`` (a hit, possibly dropped
   for its window) goes to the entry's port and frees the entry.
-* A miss on an entry for which ``(time_now - park_time) mod 2^16`` has reached
-  ``TIMEOUT_SYN`` gives a reject (``ACTION_REJECT``, ``REASON_SYN_TIMEOUT``) and
+* A miss on an entry whose tick count has reached ``TIMEOUT_SYN`` gives a
+  reject (``ACTION_REJECT``, ``REASON_SYN_TIMEOUT``, handle fields 0) and
   frees the entry.
 * Any other miss restarts the retry interval.
 
@@ -455,69 +470,97 @@ Credits and queues
 The crossbar reserves space in every result queue that a request's result may
 need before it raises ``req_valid``, so a slice result is never refused and
 the slice has no ``res_ready``. A new hairpinned descriptor needs a verdict
-entry and a recirculation entry, a new IPv4-side opening SYN needs both as well,
-a retry needs a recirculation entry, and everything else needs a verdict entry.
-The reservation the result did not use is released when the result leaves the
-slice.
+entry and a recirculation entry, a new IPv4-side opening SYN needs both as
+well, and second passes and other new descriptors need a verdict entry. A retry
+reserves nothing, because only one retry is in flight and its result bypasses
+the recirculation result queue, going to the recirculation unit ahead of the
+queued results. The reservation the result did not use is released when the
+result leaves the slice.
 
 A new hairpinned descriptor is sent to a slice only while the crossbar holds a
-recirculation credit. There are eight credits, shared by all slices. A credit
-returns when its second pass enters a recirculation lane, or when the slice
-pulses ``recirc_credit`` because the outbound pass made its own verdict.
-The recirculation queue of ``nat_recirc`` holds one second pass for every
-credit (eight entries).
+recirculation credit for it. There are eight credits, shared by all slices. A
+hairpinned descriptor waiting at the head of its new-descriptor queue takes a
+credit as soon as one is granted, and its slice keeps that credit until the
+descriptor starts, so the descriptor can start in the first cycle in which its
+result entries are free and the alternation with the recirculation lane
+applies. A credit returns when its second pass enters a recirculation lane, or
+when the slice pulses ``recirc_credit`` because the outbound pass made its own
+verdict. The recirculation queue of ``nat_recirc`` holds one second pass for
+every credit (eight entries).
 
-Each slice has a recirculation lane of two entries that new descriptors never
-use. When both the lane and the new-descriptor queue hold a request that can
-start, the crossbar takes them in turn. Port 0 is written into a
-new-descriptor queue ahead of port 1 when both arrive in one cycle.
+Each slice has a new-descriptor queue for each port, so a verdict port that
+is not ready holds back only its own descriptors, and a recirculation lane of
+two entries that new descriptors never use. The two ports take turns when both
+can start, and so do the lane and the new descriptors. The ingress lanes pop
+independently, so under load descriptors of one set from the two ports can
+reach a slice in either order. Only when a port 0 and a port 1 descriptor of
+one set reach the crossbar in the same cycle is the order fixed, with port 0
+first.
 
-The loop cannot deadlock, for these reasons:
+The recirculation unit keeps at most one retry in flight. Before sending it,
+the unit waits until the verdict queue of the entry's port and its input
+register hold nothing for that port, and it keeps one entry of that queue free
+until the retry's result returns. A retry therefore reserves no result entry in
+the crossbar, and its result is taken from the slice's column register ahead
+of all other results.
 
-* Second passes and retries need no credit and never wait behind new
-  descriptors, because they have their own lane.
+The loop cannot deadlock or starve, for these reasons:
+
+* A retry waits only for the request register, which the alternation gives it.
 * A second pass needs only a verdict entry, and verdict queues drain whenever
   the verdict ports take transfers.
-* A retry needs a recirculation result entry. That entry can be held by a
-  second pass waiting for the recirculation queue, but the queue has an entry
-  for every credit and every second pass between its slice and its lane holds a
-  credit, so the queue always has room for it.
+* The recirculation queue has an entry for every credit, and every second pass
+  between its slice and its lane holds a credit, as does every waiting
+  hairpinned descriptor, so the queue always has room for a second pass.
+* The recirculation result entry of a slice is held only by a second pass, a
+  park or a verdict, each of which leaves for the recirculation queue or a
+  verdict queue, so a new descriptor that waits for it gets it in bounded time.
 * A park and a retry result end in the pending table or in a verdict, and the
   table drops when it is full.
+
+An earlier form of this loop granted a credit for one cycle only and let
+retries take the slice's single recirculation result entry. The testbench's
+``retry_behind_second_pass`` test (retries every cycle into a slice that also
+takes most second passes) then starved the waiting hairpins for ever, and the
+ingress lanes filled behind them. The rules above remove that case.
 
 The protocol model below checks this argument at its smallest size.
 
 Latency
 -------
 
-Without contention a descriptor that is not hairpinned takes 14 cycles from the
-edge on which ``descN_valid`` and ``descN_ready`` are both high to the edge on
-which its ``verdictN_valid`` rises. The limit is 16.
+Without contention a descriptor takes 15 cycles from the edge on which
+``descN_valid`` and ``descN_ready`` are both high to the edge on which its
+``verdictN_valid`` rises. This holds for verdicts made in a slice and for held
+verdicts, but not for hairpinned descriptors, whose second pass adds a
+round through the recirculation unit. The limit is 16.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - ingress (input register, hash)
+   * - ingress (hash register, lane queue)
      - 2
-   * - crossbar (queue, request register)
-     - 2
-   * - wait for a read slot
+   * - crossbar request register, through the new-descriptor queue's bypass
      - 1
-   * - slice (stages 0 to 6)
-     - 7
+   * - slice (port register, wait for a read slot, stages 0 to 6)
+     - 10
+   * - crossbar column register
+     - 1
    * - verdict arbiter and output register
-     - 2
+     - 1
    * - total
-     - 14
+     - 15
 
-A verdict arbiter built in two levels adds one cycle (15). A held verdict has
-the same budget. The slices retire ``SLICES / 2`` descriptors a cycle against
-two offered, so on evenly hashed sessions eight slices are limited by the two
-inputs (2,000 verdicts per 1,000 cycles). The goal of 1,900 is reached only
-because each slice has a result queue per verdict port, so a full queue for one
-port never stops the other port's verdicts.
+The input register is loaded on the edge that takes the descriptor and is not
+counted. A verdict arbiter built in two levels would add one cycle (16). The
+slices retire ``SLICES / 2`` descriptors a cycle against two offered, so on
+evenly hashed sessions eight slices are limited by the two inputs (2,000
+verdicts per 1,000 cycles). The workload run measures 1,949. The goal of 1,900
+is reached only because each slice has a result queue and a new-descriptor
+queue for each verdict port, so a full queue for one port never stops the
+other port's verdicts.
 
 Sizes and margins
 -----------------
@@ -527,38 +570,42 @@ Slice outline
 
 The 256x128 macro measures 16.72 by 84.0 um and the 256x64 macro 16.72 by
 42.0 um, so the 12 macros of a slice cover 8 x 1,404.5 + 4 x 702.2 = 14,045 um2.
-With about 3,600 um2 of cells at the required 62% utilization the core is
-(14,045 + 3,600) / 0.62 = 28,460 um2, which at 1.6:1 is 213 by 133 um. The
-floorplan recomputes the outline from the synthesized netlist (scan flops and
-two hold buffers per macro input counted, 15% growth for taps, repair and clock
-cells) and never shrinks a channel below 7 um.
+The first estimate, with about 3,600 um2 of cells at the required 62%
+utilization, gave a core of (14,045 + 3,600) / 0.62 = 28,460 um2, or 213 by
+133 um at 1.6:1. The floorplan recomputes the outline from the synthesized
+netlist (scan flops and two hold buffers per macro input counted, 15% growth
+for taps, repair and clock cells) at 62% and 1.6:1, which gives a slice of
+209.3 by 131.2 um (core 208.2 by 130.1 um). Placement reaches 60.6%
+utilization.
 
 The macros stand upright in one row along the north edge, ten columns wide:
 the eight 256x128 macros, and the four 256x64 macros stacked two high. Ten
-columns take 167.2 um, which leaves five pin channels of about 9.2 um between
-columns that face each other (one ``MY``, one ``R0``). A channel carries the pins
-of two macros (534, 276 of them inputs that need hold buffers). It holds about
-250 M3 and 190 M5 tracks, and the rest of the pins leave on M5 over the macros,
-which block only M1 to M4. The logic band below the macros is 133 - 84 = 49 um
-high.
+columns take 167.2 um and leave five pin channels between columns that face
+each other (one ``MY``, one ``R0``). The first estimate gave about 9 um for
+each. In the outline as built they are 7.5 to 7.9 um, because utilization was
+kept at 62% rather than widening the channels. Global routing of a trial
+placement showed no overflow, and no channel is narrower than 7 um. A channel
+carries the pins of two macros (534, 276 of them inputs that need hold
+buffers). The rest of the pins leave on M5 over the macros, which block only
+M1 to M4. The logic band below the macros is 130.1 - 84 = 46 um high.
 
 Top band
 ~~~~~~~~
 
-The slices stand in two rows of four with 12 um channels. The band along the
-south edge holds ingress, crossbar and recirculation unit. Its height is set by
-the horizontal routing at the cut between the second and third slice columns.
-Descriptors enter at the west half of the south edge and verdicts leave at the
-east half, so the cut carries the three ingress lanes to the east slices
-(about 735 nets), the result queue heads of the west slices on their way to the
-verdict arbiters and the recirculation unit (about 2,250), and the shared
-signals, counters and scan, about 3,400 nets in all. A first count that left
-out the result queues gave about 1,850. M2, M4 and M6 give 64 horizontal tracks
-per um (pitches 36, 48 and 64 nm), of which about 36 are usable, so 3,400 nets
-need about 94 um. The band is 100 um and the die about 900 by 380 um.
-A verdict arbiter in two levels can shorten the cut at one cycle of latency.
-The north row's buses cross the south row on M7, which the slices leave free.
-These figures are estimates until the top's global route.
+The slices stand in two rows of four with channels of 11.88 um. The band along
+the south edge holds ingress, crossbar and recirculation unit. Its height is
+set by the horizontal routing at the cut between the second and third slice
+columns. Descriptors enter at the west half of the south edge and verdicts
+leave at the east half, so the cut carries the three ingress lanes to the east
+slices, the result queue heads of the west slices on their way to the verdict
+arbiters and the recirculation unit, and the shared signals, counters and
+scan. The first estimate was about 3,400 nets. The count at the floorplan is
+about 2,960. M2, M4 and M6 give 64 horizontal tracks per um (pitches 36, 48
+and 64 nm), of which about 36 are usable, so 2,960 nets need at least 82 um.
+The band is 100 um and the die 886.0 by 378.8 um. A verdict arbiter in two
+levels can shorten the cut at one cycle of latency. The north row's buses
+cross the south row on M7, which the slices leave free. The net count remains
+an estimate until the top's global route.
 
 IR budget
 ~~~~~~~~~
@@ -645,8 +692,9 @@ the south edge in the order given in the interface specification. M7 carries
 the via stacks from the mesh down to the slices' M6 straps. The mesh is
 denser over the south band and over each slice's logic band.
 
-Cells are LVT, with SLVT only where a path needs it (the stage 4 loop first),
-at most 32% of instances, and RVT for hold buffers where it serves. The
+Cells are LVT, with SLVT where a path needs it, at most 32% of instances.
+Synthesis reads only the LVT and SLVT libraries, and RVT cells are kept for
+hold buffers. The
 ``cfg_clk`` tree is balanced to the ``clk`` registers of the band. The SRAM clock
 pins are taken early on purpose and their skew is reported apart from the
 flip-flops'.
@@ -663,43 +711,61 @@ where it stands, inside the top. The testbench has 12 runs, chosen by
    :header-rows: 1
 
    * - Run
-     - Contents
+     - Checks
    * - ``smoke``
-     - hash check value, slice spread, one connection, short traffic, counters
+     - hash check value, slice spread, one connection, short traffic,
+       counters, a spell in ``test_mode`` with scan shifting and a connection
+       after it
    * - ``workload``
-     - both inputs full, evenly hashed sessions, verdict ports always ready,
-       printing ``FIGURE verdicts_per_kcycle N``, and the two-cycle update rule
-       at spacings of 2, 4 and 6 cycles and two SYNs to one set
+     - both inputs full of evenly hashed sessions with verdict ports always
+       ready, no empty input cycle, and at least 1,900 verdicts per 1,000
+       cycles, printed as ``FIGURE verdicts_per_kcycle N``
    * - ``latency``
-     - isolated descriptors, printing ``FIGURE verdict_latency_cycles N``
-       (the longest latency of a descriptor that is not hairpinned)
+     - 160 isolated descriptors (hits, misses, inserts, parked SYNs) within 16
+       cycles, printed as ``FIGURE verdict_latency_cycles N``, then the
+       two-cycle update rule at spacings of 2, 4 and 6 cycles, packets two and
+       four cycles after an insert, two SYNs to one set, and a session chased
+       by the sweeper
    * - ``virus``
-     - both inputs full of hits that rewrite both banks, recirculation
-       saturated with hairpins, sweeper running (the activity for power and IR)
+     - both inputs full of hits that rewrite both banks, a quarter of them
+       hairpinned, with no empty input cycle and recirculation kept busy (the
+       activity for power and IR)
    * - ``recirculation``
-     - long all-hairpin traffic
+     - all-hairpin traffic with many second passes aimed at one slice, a
+       second pass behind new descriptors, a retry behind a second pass
    * - ``hairpin``
      - hairpin connection through open, data and close, hairpinned misses,
-       drops and out-of-window segments, credits, pool settings
+       full sets and out-of-window segments, second-pass misses, credits,
+       pool settings, recirculation and port 1 sharing a slice
    * - ``pending``
-     - parked SYNs, retries, expiry, full table, verdict ports held not-ready
+     - parked SYNs completed by an IPv6 SYN, expiry, ``TIMEOUT_SYN`` written
+       while parked, full table, order of held and final verdicts, retries in
+       flight at expiry, verdict ports ready at random, counters
    * - ``reset_core``
-     - core reset in mid-traffic, the ready edge, discarded descriptors,
-       counter read in the first cycle after the clear
+     - core reset in light and full traffic and with verdicts waiting, the
+       ready and verdict edges, discarded descriptors, configuration kept,
+       counter read and first descriptors at the end of the clear
    * - ``reset_cfg``
-     - register reset in mid-traffic, write in the first cycle after it
+     - register reset in mid-traffic with hairpins in flight, the ready
+       edges, a write held through the reset, defaults, ``enable`` cleared in
+       mid-traffic
    * - ``backpressure``
-     - verdict ports not ready at random and held not-ready one at a time
+     - verdict ports not ready at random, both held not ready (no descriptor
+       taken), port 0 held not ready while port 1 gives at least 750 verdicts
+       per 1,000 cycles, port 1 held not ready while port 0 gives at least 450
+       in 600 cycles, mixed hairpin and pending traffic with both ports
+       stalling at random
    * - ``registers``
-     - reset values, access types, byte strobes, unmapped addresses, read and
-       write to one register in one cycle, counters, ``TIME_NOW``
+     - reset values, unmapped addresses, read and write, byte strobes,
+       read-only registers, read and write to one register in one cycle,
+       address and data apart, ``TIME_NOW`` ticks, counters
    * - ``directed``
      - TCP states, miss rules, full sets, window checks, window scale,
-       timeouts, sweeper
+       timeouts and their boundary, refresh at the timeout edge, sweeper
 
-No run other than ``workload`` and ``latency`` prints those figures. Sign-off's
-power and IR checks use ``virus``. The tests named after design review findings
-and model counterexamples are listed in the design review table and below.
+Only ``workload`` and ``latency`` print those figures. Sign-off's power and IR
+checks use ``virus``. The tests named after design review findings and model
+counterexamples are listed in the design review table and below.
 
 Protocol models
 ---------------

@@ -36,7 +36,8 @@ ingress lanes, which the plan did not size.
 run in r05 (16,901 instances a slice with taps and macros, 115,948 at the top
 without the slices) eight slices give about 251,000 instances, the nearest to
 300,000 that the range allows. The throughput goal also needs eight. The
-workload run gave 1,954 verdicts per 1,000 cycles at eight slices. Builds of
+workload run gave 1,954 verdicts per 1,000 cycles at eight slices (1,949 after
+the trim of r04). Builds of
 the same testbench with the default changed to seven, six and five slices gave
 1,919, 1,864 and 1,750, so only eight meet the goal of 1,900.
 
