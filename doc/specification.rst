@@ -38,14 +38,14 @@ Levels
      - ``nat_top``
      - 1
      - ``signoff/nat_top.toml``
-     - 82,728 (39,732) of its own
-     - 115,948 without the slices
+     - 82,164 (39,743) of its own
+     - 114,694 without the slices
 
 The counts are measured on the synthesized netlists and the placed layouts of
 both levels. ``SLICES`` is the only parameter of ``nat_top`` and is accepted
 from 5 to 8.
 It is set to the value whose placed total comes nearest 300,000 instances,
-which is 8, the top of the range (about 251,000 instances in all). Eight is
+which is 8, the top of the range (about 250,000 instances in all). Eight is
 also the only value that meets the throughput goal. All logic works for every
 value in the range, so no code assumes a power of two. The slice is chosen
 from the upper half of the hash as ``(h[31:16] * SLICES) >> 16`` and the set is

@@ -121,6 +121,17 @@ columns hold the trial global routes where one was made.
      - not run
      - 241,284 um2
      - r05
+   * - 6
+     - 7a79839
+     - top
+     - placement
+     - +43.8
+     - 0
+     - -6.5
+     - not run
+     - not run
+     - 241,236 um2
+     - r06
 
 Records:
 
@@ -129,3 +140,4 @@ Records:
 * r03_top_floorplan.rst: band height, channel rows and the first top placement
 * r04_top_trim_and_thresholds.rst: top size and the threshold mix
 * r05_scan_ports.rst: scan ports in functional mode and the early sign-off run
+* r06_recirculation_livelock.rst: the retry livelock and its fix

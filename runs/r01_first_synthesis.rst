@@ -33,8 +33,8 @@ each verdict port and for the recirculation unit), the pending table and the
 ingress lanes, which the plan did not size.
 
 ``SLICES`` is set to 8, the top of its range. With the placed counts of the
-run in r05 (16,901 instances a slice with taps and macros, 115,948 at the top
-without the slices) eight slices give about 251,000 instances, the nearest to
+run in r06 (16,901 instances a slice with taps and macros, 114,694 at the top
+without the slices) eight slices give about 250,000 instances, the nearest to
 300,000 that the range allows. The throughput goal also needs eight. The
 workload run gave 1,954 verdicts per 1,000 cycles at eight slices (1,949 after
 the trim of r04). Builds of
