@@ -54,6 +54,17 @@ pictures: $(BUILD_DIR)/nat_slice/placed.def $(BUILD_DIR)/nat_top/placed.def
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD_DIR))/model
 
+# the whole sign-off of each level, slice first; outside CI. It needs the
+# routed databases and GDS, which the flow does not build yet, so today it
+# stops at the first level with those checks failing.
+signoff: signoff-slice signoff-top
+
+signoff-slice: nat_slice-abstract
+	$(SIGNOFF) run signoff/nat_slice.toml -j 4
+
+signoff-top: nat_top-place
+	$(SIGNOFF) run signoff/nat_top.toml -j 4
+
 # continuous integration: the README names this target
 CHECKS := bench-slice bench-top nat_slice-place nat_slice-abstract nat_top-place \
   early-slice early-top floorplan-slice floorplan-top floorplan-broken
