@@ -781,26 +781,37 @@ Message model
 slices, the recirculation unit and the pending table. Each slice has one
 credit, one-entry new-descriptor queues and lanes, one-entry result queues, and
 the slice finishes one request at a time. The recirculation queue has two
-entries and the pending table one. Three descriptors are accepted (two on port 0,
-one on port 1), each a plain packet, a hairpin or an IPv4 SYN, to either slice
-and with either target slice for a second pass. The slice chooses each outcome
-that the rules allow (forward or drop of an outbound pass, hit or park of a
-SYN, hit or miss of a retry), time may pass a pending entry's timeout at any
-point, and a verdict port may stay not ready for any time. A result that a
-state does not expect stops the model with an error. The model checks the following.
+entries, the pending table two, and the recirculation unit's verdict queue one
+entry per port. Three descriptors are accepted (two on port 0, one on port 1),
+each a plain packet, a hairpin or an IPv4 SYN, to either slice and with either
+target slice for a second pass. A hairpin at the head of its new-descriptor
+queue takes its slice's credit as soon as the credit is free and keeps it until
+it starts. A retry is sent only while no other retry is in flight and the
+verdict queue of its port is empty. It keeps that queue's entry until its
+result returns, and the result goes to the recirculation unit in the step in
+which the slice makes it. The slice chooses each outcome that the rules allow
+(forward or drop of an outbound pass, hit or park of a SYN, hit or miss of a
+retry), time may pass a pending entry's timeout at any point, and a verdict
+port may stay not ready for any time. A result that a state does not expect
+stops the model with an error. The model checks the following.
 
 * Ownership. Each accepted descriptor is in exactly one place (queue, lane,
   slice, result queue, recirculation queue, pending entry without a retry in
   flight, its retry, or its final verdict).
 * Data. A verdict leaves on its descriptor's port, a forward of a hairpin
-  comes from its second pass, and a reject is given only to a parked SYN.
+  comes from its second pass, a reject is given only to a parked SYN, and the
+  final verdict of a retry always finds its entry in the verdict queue.
 * Order. A parked SYN's held verdict leaves before its final verdict, and it
   gets exactly one final verdict.
 * Credits are conserved and reservations never exceed a queue.
 * Deadlock. No reachable state is stuck, and from every reachable state a
   state in which every descriptor has its final verdict can still be reached.
+* Starvation. A hairpin that has its credit and room in both its result
+  queues is passed by at most one start from the recirculation lane
+  (``PASSED_LIMIT``). Murphi checks no fairness, so this bound stands in for
+  a check that every waiting hairpin starts.
 
-The passing run explores 271,803 states in 18 s.
+The passing run explores 337,053 states in 21 s.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -847,11 +858,13 @@ testbench.
      - A parked SYN times out and expires while its retry is in flight, so it
        has a reject verdict and a retry at once.
      - ``R6_retry_in_flight_at_expiry``
-   * - recirculation queue of one entry per credit
-     - With one entry for two credits, a retry in slice 0's lane waits for
-       slice 0's recirculation result entry, which holds a second pass waiting
-       for the full recirculation queue, whose head is a second pass for slice
-       0's lane.
+   * - credit kept until the hairpin starts, retries outside the result
+       queues
+     - An IPv4 SYN parks in slice 0, and a hairpin waits behind it for slice
+       0 while the slice's credit is free. Each missed retry frees the
+       recirculation result entry, and the next retry takes it from the lane
+       before the hairpin is granted its credit, so the hairpin is passed a
+       second time.
      - ``retry_behind_second_pass``
    * - key forwarding from the slot ahead (R2)
      - An opening SYN inserts, and a packet of the same session two cycles
@@ -872,11 +885,30 @@ testbench.
        stored time and misses.
      - ``refresh_at_timeout_edge``
 
+The kept credit alone removes the starvation in the model. With the
+one-cycle grant and the new retry rules the hairpin is still passed twice,
+and with the kept credit and retries through the result entry the model
+passes.
+
+With retries outside the result queues the model also passes with a
+one-entry recirculation queue for two credits, so the earlier counterexample
+of a queue smaller than the credits (a retry waiting for a result entry held
+by a second pass) no longer exists and that model is no longer in the list.
+Undoing only the wait for the held verdict's transfer (R6) no longer fails
+either, because a retry now waits until its port's verdict queue in the
+recirculation unit is empty, and the held verdict then already stands ahead
+of any final verdict. The R6 model therefore also sends retries through the
+result queues, as in the earlier form of the loop.
+
 What had to be decided
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* The recirculation queue holds a second pass for every credit. With fewer
-  entries the message model deadlocks.
+* The recirculation queue holds a second pass for every credit. The message
+  model deadlocked with fewer entries while retries took the recirculation
+  result entry, and it passes with one entry for two credits now that they do
+  not.
+* A waiting hairpin keeps its credit until it starts. With a grant of one
+  cycle the message model starves it behind the retries of a parked SYN.
 * The expiry of a way refreshed by the operation one slot ahead cannot be
   taken from the stored time, and its window result arrives too late for a
   plain compare. Stage 3 computes both expiries and stage 4 selects, as
@@ -891,12 +923,17 @@ What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The message model covers three descriptors, two slices, one credit per slice
-(the design shares eight), one-entry queues and a pending table of one entry.
-Four descriptors did not finish in five minutes. It reduces a slice to one
-request at a time with a free choice of lookup outcome, the ingress lanes and
-the verdict arbiters to any order, and time to one timeout event per entry. It
-does not check starvation, so the alternation between lane and queue is
-modelled but its fairness is covered by the testbench only.
+(the design shares eight), one-entry queues and a pending table of two
+entries. Four descriptors did not finish in five minutes. It reduces a slice
+to one request at a time with a free choice of lookup outcome, the ingress
+lanes and the verdict arbiters to any order, and time to one timeout event per
+entry. A credit is granted in the step in which its hairpin reaches the head
+of the queue or the credit returns, whereas the crossbar grants a cycle later
+and to one slice a cycle, so the starvation bound counts lane starts, not
+cycles. A retry's result reaches the recirculation unit in the step that ends
+the retry, so two retry results meeting in the crossbar are not modelled, and
+the one-retry rule is checked only through the kept verdict entry. The
+fairness of the other arbiters is covered by the testbench only.
 
 The pipeline model covers three descriptors and one sweep, two sets and two
 ways in place of 256 and four, one timeout value for all states, and an

@@ -8,20 +8,31 @@ const
   RESULT_DEPTH: 1;
   RECIRC_RESULTS: 2;
 
-  -- The recirculation queue needs an entry for every credit. With fewer, a retry in a lane can
-  -- wait for result space held by a second pass, which waits for the full recirculation queue,
-  -- whose head waits for that lane.
+  -- With retries through the recirculation result entry (ONE_CYCLE_GRANT), the recirculation
+  -- queue needs an entry for every credit. With fewer, a retry in a lane can wait for result space
+  -- held by a second pass, which waits for the full recirculation queue, whose head waits for that
+  -- lane. Retries outside the result queues remove that wait.
   RECIRC_DEPTH: 2;
-  PENDING: 1;
+  PENDING: 2;
 
   -- true puts second passes and retries into the new-descriptor queue (no recirculation lane)
   SHARED_LANE: false;
 
-  -- true retries before the held verdict has left, and a retry hit leaves as a slice verdict
+  -- true retries before the held verdict has left, and a retry hit leaves as a slice verdict.
+  -- Retries then also take the old path through the result queues, because the wait for an empty
+  -- verdict queue alone keeps the held verdict ahead.
   RETRY_BEFORE_HELD: false;
 
   -- true lets a pending entry expire while its retry is in flight
   EXPIRE_IN_FLIGHT: false;
+
+  -- true grants a hairpin its credit only while it can start and drops the grant when the lane
+  -- starts first, and retries reserve and return through the recirculation result entry
+  ONE_CYCLE_GRANT: false;
+
+  -- Murphi checks no fairness, so starvation is bounded instead. A hairpin that has its credit
+  -- and result room and is passed by more lane starts than this stops the model.
+  PASSED_LIMIT: 1;
 
 type
   slice_t: 0..SLICES-1;
@@ -100,6 +111,8 @@ var
   lane: array[slice_t] of lane_t;
   lane_turn: array[slice_t] of boolean;
   credit: array[slice_t] of 0..CREDITS;
+  granted: array[slice_t] of boolean;
+  passed: array[slice_t] of 0..PASSED_LIMIT;
   busy: array[slice_t] of boolean;
   active: array[slice_t] of request_t;
   results: array[slice_t] of array[queue_t] of result_queue_t;
@@ -112,6 +125,16 @@ var
   end;
 
 -- request and result needs
+
+function retry_through_queues(): boolean;
+begin
+  return ONE_CYCLE_GRANT | RETRY_BEFORE_HELD;
+end;
+
+function is_hairpin(r: request_t): boolean;
+begin
+  return r.pass = PASS_NEW & desc[r.tag].kind = HAIRPIN;
+end;
 
 function needs_port(r: request_t): boolean;
 begin
@@ -126,10 +149,10 @@ begin
   if r.pass = PASS_NEW then
     return desc[r.tag].kind != PLAIN;
   endif;
-  return r.pass = PASS_RETRY;
+  return r.pass = PASS_RETRY & retry_through_queues();
 end;
 
-function can_start(s: slice_t; r: request_t): boolean;
+function has_room(s: slice_t; r: request_t): boolean;
 var
   q: queue_t;
 begin
@@ -143,10 +166,32 @@ begin
   if needs_recirc(r) & results[s][RECIRC_RESULTS].count + results[s][RECIRC_RESULTS].reserved = RESULT_DEPTH then
     return false;
   endif;
-  if r.pass = PASS_NEW & desc[r.tag].kind = HAIRPIN & credit[s] = 0 then
+  return true;
+end;
+
+function can_start(s: slice_t; r: request_t): boolean;
+begin
+  return has_room(s, r) & (!is_hairpin(r) | granted[s]);
+end;
+
+function hairpin_at_head(s: slice_t): boolean;
+begin
+  if new_queue[s].count = 0 then
     return false;
   endif;
-  return true;
+  return is_hairpin(new_queue[s].item[0]);
+end;
+
+-- head hairpin held back only by the arbitration or its grant
+function hairpin_passed(s: slice_t): boolean;
+begin
+  if !hairpin_at_head(s) then
+    return false;
+  endif;
+  if !granted[s] & credit[s] = 0 then
+    return false;
+  endif;
+  return has_room(s, new_queue[s].item[0]);
 end;
 
 function new_ready(s: slice_t): boolean;
@@ -165,6 +210,42 @@ begin
     return new_queue[s].count < NEW_DEPTH;
   endif;
   return lane[s].count < LANE_DEPTH;
+end;
+
+-- retries
+
+function retry_in_flight(): boolean;
+begin
+  for e: entry_t do
+    if pending[e].state = IN_FLIGHT then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- verdict entry kept for the retry in flight
+function verdict_kept(p: port_t): boolean;
+begin
+  if retry_through_queues() then
+    return false;
+  endif;
+  for e: entry_t do
+    if pending[e].state = IN_FLIGHT then
+      if desc[pending[e].tag].port = p then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function retry_may_go(e: entry_t): boolean;
+begin
+  if retry_through_queues() then
+    return true;
+  endif;
+  return !retry_in_flight() & !recirc_verdicts[desc[pending[e].tag].port].full;
 end;
 
 -- queue operations
@@ -224,6 +305,16 @@ begin
   undefine recirc_queue[recirc_count];
 end;
 
+-- The crossbar grants a waiting hairpin its credit a cycle later and to one slice a cycle.
+-- The model grants in the same step, since each slice has its own credit.
+procedure grant_credit(s: slice_t);
+begin
+  if !ONE_CYCLE_GRANT & !granted[s] & credit[s] > 0 & hairpin_at_head(s) then
+    granted[s] := true;
+    credit[s] := credit[s] - 1;
+  endif;
+end;
+
 -- slice start and result
 
 procedure start(s: slice_t; r: request_t);
@@ -234,8 +325,12 @@ begin
   if needs_recirc(r) then
     results[s][RECIRC_RESULTS].reserved := results[s][RECIRC_RESULTS].reserved + 1;
   endif;
-  if r.pass = PASS_NEW & desc[r.tag].kind = HAIRPIN then
-    credit[s] := credit[s] - 1;
+  if is_hairpin(r) then
+    if ONE_CYCLE_GRANT then
+      credit[s] := credit[s] - 1;
+    endif;
+    granted[s] := false;
+    passed[s] := 0;
   endif;
   if r.pass = PASS_SECOND then
     desc[r.tag].second_ran := true;
@@ -281,6 +376,31 @@ begin
   undefine pending[e].timed_out;
 end;
 
+procedure finish_retry(e: entry_t; t: tag_t; a: action_t);
+var
+  p: port_t;
+begin
+  if pending[e].state != IN_FLIGHT then
+    error "retry result for an entry without a retry in flight";
+  endif;
+  if pending[e].tag != t then
+    error "retry result for another descriptor";
+  endif;
+  p := desc[t].port;
+  if recirc_verdicts[p].full & (a = FORWARD | pending[e].timed_out) then
+    error "retry verdict without a verdict entry";
+  endif;
+  if a = FORWARD then
+    put_recirc_verdict(p, t, FORWARD);
+    free_entry(e);
+  elsif pending[e].timed_out then
+    put_recirc_verdict(p, t, REJECT);
+    free_entry(e);
+  else
+    pending[e].state := IDLE;
+  endif;
+end;
+
 startstate
 begin
   for t: tag_t do
@@ -306,6 +426,8 @@ begin
     undefine lane[s].item;
     lane_turn[s] := false;
     credit[s] := CREDITS;
+    granted[s] := false;
+    passed[s] := 0;
     busy[s] := false;
     undefine active[s];
     for q: queue_t do
@@ -346,18 +468,28 @@ ruleset p: port_t; k: kind_t; s: slice_t; target: slice_t do
     new_queue[s].item[new_queue[s].count].tag := t;
     new_queue[s].item[new_queue[s].count].pass := PASS_NEW;
     new_queue[s].count := new_queue[s].count + 1;
+    grant_credit(s);
   end;
 end;
 
 -- crossbar to slice, alternating when both can start
 
 ruleset s: slice_t do
+  rule "hairpin granted a credit for one step"
+    ONE_CYCLE_GRANT & !granted[s] & credit[s] > 0 & hairpin_at_head(s)
+    & has_room(s, new_queue[s].item[0])
+  ==>
+  begin
+    granted[s] := true;
+  end;
+
   rule "start from new queue"
     new_ready(s) & !(lane_ready(s) & lane_turn[s])
   ==>
   begin
     start(s, new_queue[s].item[0]);
     pop_new(s);
+    grant_credit(s);
     lane_turn[s] := true;
   end;
 
@@ -365,6 +497,15 @@ ruleset s: slice_t do
     lane_ready(s) & !(new_ready(s) & !lane_turn[s])
   ==>
   begin
+    if hairpin_passed(s) then
+      if passed[s] = PASSED_LIMIT then
+        error "hairpin starved by the recirculation lane";
+      endif;
+      passed[s] := passed[s] + 1;
+    endif;
+    if ONE_CYCLE_GRANT then
+      granted[s] := false;
+    endif;
     start(s, lane[s].item[0]);
     pop_lane(s);
     lane_turn[s] := false;
@@ -398,6 +539,7 @@ ruleset s: slice_t; hit: boolean do
           put_result(s, q, RESULT_VERDICT, DROP);
           release(s, RECIRC_RESULTS);
           credit[s] := credit[s] + 1;
+          grant_credit(s);
         endif;
       case V4_SYN:
         if hit then
@@ -421,13 +563,14 @@ ruleset s: slice_t; hit: boolean do
         put_result(s, q, RESULT_VERDICT, FORWARD);
         release(s, RECIRC_RESULTS);
         free_entry(r.slot);
+      elsif !retry_through_queues() then
+        -- retry result straight to the recirculation unit
+        finish_retry(r.slot, r.tag, hit ? FORWARD : DROP);
       elsif RETRY_BEFORE_HELD then
         put_result(s, RECIRC_RESULTS, RESULT_RETRY, DROP);
         release(s, q);
-      elsif hit then
-        put_result(s, RECIRC_RESULTS, RESULT_RETRY, FORWARD);
       else
-        put_result(s, RECIRC_RESULTS, RESULT_RETRY, DROP);
+        put_result(s, RECIRC_RESULTS, RESULT_RETRY, hit ? FORWARD : DROP);
       endif;
     endswitch;
     busy[s] := false;
@@ -458,7 +601,7 @@ ruleset s: slice_t do
         pop_result(s, RECIRC_RESULTS);
       endif;
     case RESULT_PARK:
-      if !recirc_verdicts[p].full then
+      if !recirc_verdicts[p].full & !verdict_kept(p) then
         free := false;
         for i: entry_t do
           if !free & pending[i].state = FREE then
@@ -482,23 +625,8 @@ ruleset s: slice_t do
         pop_result(s, RECIRC_RESULTS);
       endif;
     case RESULT_RETRY:
-      e := r.slot;
-      if pending[e].state != IN_FLIGHT then
-        error "retry result for an entry without a retry in flight";
-      endif;
-      if pending[e].tag != r.tag then
-        error "retry result for another descriptor";
-      endif;
       if !recirc_verdicts[p].full then
-        if r.action = FORWARD then
-          put_recirc_verdict(p, r.tag, FORWARD);
-          free_entry(e);
-        elsif pending[e].timed_out then
-          put_recirc_verdict(p, r.tag, REJECT);
-          free_entry(e);
-        else
-          pending[e].state := IDLE;
-        endif;
+        finish_retry(r.slot, r.tag, r.action);
         pop_result(s, RECIRC_RESULTS);
       endif;
     else
@@ -522,12 +650,13 @@ begin
   undefine r.slot;
   push_lane(recirc_queue[0].target, r);
   credit[desc[t].slice] := credit[desc[t].slice] + 1;
+  grant_credit(desc[t].slice);
   pop_recirc();
 end;
 
 ruleset e: entry_t do
   rule "retry enters its lane"
-    pending[e].state = IDLE & lane_space(desc[pending[e].tag].slice)
+    pending[e].state = IDLE & lane_space(desc[pending[e].tag].slice) & retry_may_go(e)
   ==>
   var
     r: request_t;
@@ -737,12 +866,20 @@ begin
       endif;
     endif;
   endfor;
+  if granted[s] & !ONE_CYCLE_GRANT then
+    n := n + 1;
+  endif;
   return n;
 end;
 
 invariant "credits conserved"
   forall s: slice_t do
     credit[s] + charged(s) = CREDITS
+  endforall;
+
+invariant "grant held by the head hairpin"
+  forall s: slice_t do
+    granted[s] -> hairpin_at_head(s)
   endforall;
 
 invariant "reservations within the queue"
