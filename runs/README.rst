@@ -141,3 +141,4 @@ Records:
 * r04_top_trim_and_thresholds.rst: top size and the threshold mix
 * r05_scan_ports.rst: scan ports in functional mode and the early sign-off run
 * r06_recirculation_livelock.rst: the retry livelock and its fix
+* r07_mutants.rst: mutant results at both levels and the tests added for them
