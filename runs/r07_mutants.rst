@@ -15,8 +15,8 @@ mutants return after each change.
      - Control logic
    * - ``nat_slice``
      - 6d022a7 (RTL 7a79839)
-     - passed the bars, 4 survivors
-     - passed the bars, 5 survivors
+     - 26 of 30
+     - 15 of 20
    * - ``nat_top``
      - 6d022a7 (RTL 7a79839)
      - 20 of 30, failed
