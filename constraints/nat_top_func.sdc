@@ -60,13 +60,13 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set clk_scan_inputs {}
-foreach port [get_ports scan_in*] {
+foreach port $scan_inputs {
   if {[get_full_name $port] ne "scan_in\[0\]"} {
     lappend clk_scan_inputs $port
   }
 }
 set clk_scan_outputs {}
-foreach port [get_ports scan_out*] {
+foreach port $scan_outputs {
   if {[get_full_name $port] ne "scan_out\[0\]"} {
     lappend clk_scan_outputs $port
   }

@@ -101,15 +101,15 @@ foreach inst [$block getInsts] {
 # Clocks go in name order, so at the top cfg_clk takes scan_in[0], which its
 # constraints time against cfg_clk.
 set count [llength $chains]
+set clocks [lsort [dict keys $groups]]
 set total 0
-foreach clock [lsort [dict keys $groups]] {
-  set members [dict get $groups $clock]
-  incr total [llength $members]
+foreach clock $clocks {
+  incr total [llength [dict get $groups $clock]]
 }
 set shares {}
 set given 0
 set largest ""
-foreach clock [lsort [dict keys $groups]] {
+foreach clock $clocks {
   set members [dict get $groups $clock]
   set share [expr {max(1, int(round(double($count) * [llength $members] / $total)))}]
   dict set shares $clock $share
@@ -122,9 +122,8 @@ dict set shares $largest [expr {[dict get $shares $largest] + $count - $given}]
 
 # strips of equal size within each clock, in chain order
 set strips {}
-foreach clock [lsort [dict keys $groups]] {
-  set members [dict get $groups $clock]
-  set members [lsort -integer -index 0 $members]
+foreach clock $clocks {
+  set members [lsort -integer -index 0 [dict get $groups $clock]]
   set share [dict get $shares $clock]
   set position 0
   for {set part 0} {$part < $share} {incr part} {
