@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/placed.odb
+read_db $::env(RESULTS_DIR)/final.odb
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
@@ -14,10 +14,9 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $sdc
+set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/abstract_$::env(CORNER).sdc
-
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/final.spef
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNER) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(CORNER).lib
 
 if {$::env(CORNER) eq "ss"} {

@@ -118,6 +118,11 @@ foreach pair {0 1 2 3 4} {
   }
 }
 
+# The 256x64 macros have their write enable 0.9 um below the top edge, too
+# close to the macro above for the router, so a stack is opened by four grid
+# steps at the bottom.
+set stack_gap [expr {4 * $grid}]
+
 # each pair fills a fifth of the core, its macros back to back with the next
 set pair_width [expr {$core_width / $pairs}]
 set column 0
@@ -130,10 +135,13 @@ foreach entry $columns {
     set x [expr {floor(($margin + ($pair + 1) * $pair_width - $macro_width) / $grid) * $grid}]
   }
   set y $row_y
+  if {[llength $names] > 1} {
+    set y [expr {$row_y - $stack_gap}]
+  }
   foreach name $names {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     [$block findInst $name] setPlacementStatus FIRM
-    set y [expr {$y + $short_height}]
+    set y [expr {$y + $short_height + $stack_gap}]
   }
   incr column
 }

@@ -1,0 +1,40 @@
+read_db $::env(RESULTS_DIR)/route.odb
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# wiring and rules
+set faults [check_wiring]
+puts "wiring faults $faults"
+drt::check_drc -output_file $::env(REPORTS_DIR)/final_drc.rpt
+check_antennas -report_file $::env(REPORTS_DIR)/final_antenna.rpt
+check_placement
+
+# extracted timing, functional mode
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/final.spef
+report_checks -path_delay max -group_path_count 20 -format full_clock -scene slow > $::env(REPORTS_DIR)/final_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock -scene fast > $::env(REPORTS_DIR)/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/final_drv.rpt
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_design_area > $::env(REPORTS_DIR)/final_area.rpt
+
+write_db $::env(RESULTS_DIR)/final.odb
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog $::env(RESULTS_DIR)/final.v
+write_sdc $::env(RESULTS_DIR)/final.sdc
+
+# stream out; the SRAMs have an abstract only
+write_gds -tech $::env(KLAYOUT_TECH) -cells $::env(GDS_FILES) -allow_empty {fakeram.*} $::env(RESULTS_DIR)/final.gds

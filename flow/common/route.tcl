@@ -1,0 +1,42 @@
+read_db $::env(RESULTS_DIR)/cts.odb
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+source $::env(SET_RC_TCL)
+set_extraction_rules_file $::env(RCX_RULES)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_signoff_parts -noise_cures 0
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* *_ASAP7_75t_R}
+unset_dont_use {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+
+# global route, repair on its wires
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 8
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(RESULTS_DIR)/groute.odb
+
+# detailed route
+detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1
+repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES)" -hold_margin 5
+
+# fill the rows
+filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/route.odb
