@@ -15,6 +15,9 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 
@@ -39,6 +42,9 @@ LEFS_nat_slice := $(MACRO_LEFS)
 LIBS_nat_slice := $(MACRO_LIBS)
 BOXES_nat_slice :=
 DENSITY_nat_slice := 0.6
+FAST_LIBS_nat_slice := $(MACRO_LIBS)
+LAYERS_nat_slice := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6
+GDS_nat_slice :=
 
 # The slice is a black box in the top, timed by its views, which are built
 # first. SLICE_VIEWS= leaves them out for a trial before the slice is placed.
@@ -50,6 +56,9 @@ LEFS_nat_top := $(if $(SLICE_VIEWS),$(BUILD_DIR)/nat_slice/nat_slice.lef)
 LIBS_nat_top := $(if $(SLICE_VIEWS),$(SLICE_VIEW))
 BOXES_nat_top := nat_slice
 DENSITY_nat_top := 0.45
+FAST_LIBS_nat_top := $(if $(SLICE_VIEWS),$(BUILD_DIR)/nat_slice/nat_slice_ff.lib)
+LAYERS_nat_top := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
+GDS_nat_top := $(BUILD_DIR)/nat_slice/final.gds
 
 # a stamp holds a file's checksum and is rewritten only when that changes,
 # so stages follow content, not dates
@@ -92,8 +101,37 @@ $(BUILD_DIR)/$(1)/placed.odb: $$(call stamps,$(FLOW_$(1))/place.tcl flow/common/
 	@$(run_env) LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" \
 	  $(PNR) $(FLOW_$(1))/place.tcl > $$(@D)/place.log 2>&1 || (tail -20 $$(@D)/place.log; false)
 
-.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-pins $(1)-place
-$(1): $(1)-place
+$(BUILD_DIR)/$(1)/cts.odb: $$(call stamps,$(FLOW_$(1))/cts.tcl $(SDC_$(1)) $(LIBS_$(1)) $(FAST_LIBS_$(1)) $(BUILD_DIR)/$(1)/placed.odb)
+	@echo "$$@"
+	@$(run_env) $(LAYERS_$(1)) SLOW_LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" FAST_LIB_FILES="$$(call corner_libs,FF) $(FAST_LIBS_$(1))" \
+	  $(PNR) $(FLOW_$(1))/cts.tcl > $$(@D)/cts.log 2>&1 || (tail -20 $$(@D)/cts.log; false)
+
+$(BUILD_DIR)/$(1)/route.odb: $$(call stamps,flow/common/route.tcl $(BUILD_DIR)/$(1)/cts.odb)
+	@echo "$$@"
+	@$(run_env) $(LAYERS_$(1)) SLOW_LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" FAST_LIB_FILES="$$(call corner_libs,FF) $(FAST_LIBS_$(1))" \
+	  $(PNR) flow/common/route.tcl > $$(@D)/route.log 2>&1 || (tail -20 $$(@D)/route.log; false)
+
+$(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/$(1)/final.v $(BUILD_DIR)/$(1)/final.gds &: $$(call stamps,flow/common/finish.tcl $(BUILD_DIR)/$(1)/route.odb $(GDS_$(1)))
+	@echo "$$@"
+	@$(run_env) $(LAYERS_$(1)) SLOW_LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" FAST_LIB_FILES="$$(call corner_libs,FF) $(FAST_LIBS_$(1))" \
+	  KLAYOUT_TECH=$(KLAYOUT_TECH) GDS_FILES="$(CELL_GDS) $(GDS_$(1))" \
+	  $(PNR) flow/common/finish.tcl > $$(@D)/finish.log 2>&1 || (tail -20 $$(@D)/finish.log; false)
+
+# the routed layout's gate, once for each mode
+.PHONY: $(1)-gate
+$(1)-gate: $(BUILD_DIR)/$(1)/final.odb
+	@for mode in func shift; do \
+	  echo "$(1) gate, mode $$$$mode"; \
+	  $(run_env) $(LAYERS_$(1)) SLOW_LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" FAST_LIB_FILES="$$(call corner_libs,FF) $(FAST_LIBS_$(1))" \
+	    MODE=$$$$mode MODE_SDC=$$(subst _func.sdc,_$$$$mode.sdc,$(SDC_$(1))) \
+	    $(PNR) flow/common/gate.tcl > $(BUILD_DIR)/$(1)/gate_$$$$mode.log 2>&1 || { grep -E "^FAIL|Error" $(BUILD_DIR)/$(1)/gate_$$$$mode.log; exit 1; }; \
+	done
+
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-pins $(1)-place $(1)-cts $(1)-route $(1)-final
+$(1): $(1)-final
+$(1)-cts: $(BUILD_DIR)/$(1)/cts.odb
+$(1)-route: $(BUILD_DIR)/$(1)/route.odb
+$(1)-final: $(BUILD_DIR)/$(1)/final.odb
 $(1)-synth: $(BUILD_DIR)/$(1)/synth.v
 $(1)-floorplan: $(BUILD_DIR)/$(1)/floorplan.odb
 $(1)-pdn: $(BUILD_DIR)/$(1)/pdn.odb
@@ -106,7 +144,7 @@ $(eval $(call level_rules,nat_top))
 
 # slice views for the top, one corner a session, so that no corner's delays
 # leak into another's view
-SLICE_ABSTRACT_INPUTS := $(call stamps,flow/slice/abstract.tcl $(SDC_nat_slice) $(BUILD_DIR)/nat_slice/placed.odb)
+SLICE_ABSTRACT_INPUTS := $(call stamps,flow/slice/abstract.tcl $(SDC_nat_slice) $(BUILD_DIR)/nat_slice/final.odb)
 
 $(BUILD_DIR)/nat_slice/nat_slice_ss.lib $(BUILD_DIR)/nat_slice/nat_slice.lef &: $(SLICE_ABSTRACT_INPUTS)
 	@echo "$@"
@@ -132,6 +170,14 @@ check_floorplan = CHECK_DESIGN=$(2) TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDI
 
 # the floorplan check on a deliberately broken copy of the placed slice
 broken_floorplan = CHECK_SOURCE=$(2) CHECK_DESIGN=$(3) $(PNR) tests/cases/floorplan_broken.tcl
+
+# the routed gate on a copy of a level with one net's wire taken away and a
+# constraint that names nothing: $(1) level, $(2) database, $(3) folder
+broken_gate = mkdir -p $(3) && cp $(BUILD_DIR)/$(1)/final.spef $(3)/ && \
+  CHECK_SOURCE=$(2) CHECK_DESIGN=$(3)/final.odb $(PNR) tests/cases/gate_broken.tcl && \
+  cat $(SDC_$(1)) tests/cases/gate_broken.sdc > $(3)/broken.sdc && \
+  ! $(call run_env,$(1)) RESULTS_DIR=$(3) REPORTS_DIR=$(3) SLOW_LIB_FILES="$(call corner_libs,SS) $(LIBS_$(1))" \
+    FAST_LIB_FILES="$(call corner_libs,FF) $(FAST_LIBS_$(1))" MODE=func MODE_SDC=$(3)/broken.sdc $(PNR) flow/common/gate.tcl
 
 # a picture of a placed or routed level: $(1) level, $(2) DEF, $(3) PNG
 picture = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(LEFS_$(1))" \
