@@ -9,7 +9,7 @@ SIGNOFF_OUT := $(BUILD_DIR)/signoff
 .PHONY: all check bench bench-slice bench-top early early-slice early-top \
   floorplan-check floorplan-slice floorplan-top floorplan-broken pictures model signoff signoff-slice signoff-top
 
-all: nat_top-place
+all: nat_top-final
 
 # testbench, lock and design description at both levels, with mutants
 bench: bench-slice bench-top
@@ -29,6 +29,13 @@ early-slice: $(BUILD_DIR)/nat_slice/placed.def
 early-top: $(BUILD_DIR)/nat_top/placed.def
 	$(SIGNOFF) run signoff/nat_top.toml --early $< --out $(SIGNOFF_OUT)/nat_top.early
 
+# the routed gate must stop a layout with an open net and a constraint that
+# names nothing
+gate-broken: $(BUILD_DIR)/nat_slice/final.odb
+	@$(call broken_gate,nat_slice,$<,$(BUILD_DIR)/nat_slice/broken_gate) > $(BUILD_DIR)/nat_slice/broken_gate.log 2>&1
+	@grep -q "FAIL constraint" $(BUILD_DIR)/nat_slice/broken_gate.log
+	@grep -q "nets are unrouted" $(BUILD_DIR)/nat_slice/broken_gate.log
+
 # floorplan and scan targets on the placed databases
 floorplan-check: floorplan-slice floorplan-top floorplan-broken
 
@@ -45,29 +52,28 @@ floorplan-broken: $(BUILD_DIR)/nat_slice/placed.odb
 	grep -q "FAIL pin-order" $(BUILD_DIR)/nat_slice/broken_check.log
 	grep -q "FAIL macro-orient" $(BUILD_DIR)/nat_slice/broken_check.log
 
-# pictures of the placed levels for the run records
-pictures: $(BUILD_DIR)/nat_slice/placed.def $(BUILD_DIR)/nat_top/placed.def
-	$(call picture,nat_slice,$(BUILD_DIR)/nat_slice/placed.def,$(BUILD_DIR)/nat_slice/placed.png) > $(BUILD_DIR)/nat_slice/picture.log 2>&1
-	$(call picture,nat_top,$(BUILD_DIR)/nat_top/placed.def,$(BUILD_DIR)/nat_top/placed.png) > $(BUILD_DIR)/nat_top/picture.log 2>&1
+# pictures of the routed levels for the run records
+pictures: $(BUILD_DIR)/nat_slice/final.def $(BUILD_DIR)/nat_top/final.def
+	$(call picture,nat_slice,$(BUILD_DIR)/nat_slice/final.def,$(BUILD_DIR)/nat_slice/final.png) > $(BUILD_DIR)/nat_slice/picture.log 2>&1
+	$(call picture,nat_top,$(BUILD_DIR)/nat_top/final.def,$(BUILD_DIR)/nat_top/final.png) > $(BUILD_DIR)/nat_top/picture.log 2>&1
 
 # protocol models, run outside CI
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD_DIR))/model
 
-# the whole sign-off of each level, slice first; outside CI. It needs the
-# routed databases and GDS, which the flow does not build yet, so today it
-# stops at the first level with those checks failing.
+# the whole sign-off of each level, slice first, then the project's own
+# scripts; outside CI
 signoff: signoff-slice signoff-top
 
-signoff-slice: nat_slice-abstract
+signoff-slice: nat_slice-final nat_slice-abstract
 	$(SIGNOFF) run signoff/nat_slice.toml -j 4
 
-signoff-top: nat_top-place
-	$(SIGNOFF) run signoff/nat_top.toml -j 4
+signoff-top: signoff-slice nat_top-final
+	$(SIGNOFF) run signoff/nat_top.toml -j 2
 
 # continuous integration: the README names this target
-CHECKS := bench-slice bench-top nat_slice-place nat_slice-abstract nat_top-place \
-  early-slice early-top floorplan-slice floorplan-top floorplan-broken
+CHECKS := bench-slice bench-top nat_slice-final nat_slice-gate nat_slice-abstract \
+  nat_top-final nat_top-gate gate-broken early-slice early-top floorplan-slice floorplan-top floorplan-broken
 
 check:
 	scripts/run_checks.sh $(CHECKS)
