@@ -65,11 +65,6 @@ module nat_ingress
   // init and final inversion fold into one constant
   localparam logic [31:0] CRC_CONSTANT = crc_tuple(96'h0, 32'hFFFFFFFF) ^ 32'hFFFFFFFF;
 
-  // only h[31:16] and h[7:0] are used, kept as bits 23:8 and 7:0
-  function automatic int hash_bit(input int kept);
-    return (kept < 8) ? kept : kept + 8;
-  endfunction
-
   // pool settings
   logic        enable_q;
   logic [31:0] pool_prefix_q;
@@ -178,9 +173,12 @@ module nat_ingress
     always_ff @(posedge second_clk) begin
       second_req <= first_req;
       second_req.hairpin <= hairpin;
+      // Only h[31:16] and h[7:0] are used, kept as bits 23:8 and 7:0. The row
+      // index is written out here because the coverage build of the simulator
+      // miscomputes a function call in this loop.
       for (int j = 0; j < 24; j++) begin
-        second_low[j] <= ^(tuple & CRC_ROWS[hash_bit(j)] & LOW_BYTES);
-        second_high[j] <= ^(tuple & CRC_ROWS[hash_bit(j)] & ~LOW_BYTES);
+        second_low[j] <= ^(tuple & CRC_ROWS[(j < 8) ? j : j + 8] & LOW_BYTES);
+        second_high[j] <= ^(tuple & CRC_ROWS[(j < 8) ? j : j + 8] & ~LOW_BYTES);
       end
     end
 
