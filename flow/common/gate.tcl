@@ -43,14 +43,20 @@ foreach line [split $output \n] {
 }
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/final.spef
-# The slices' views are written in functional mode, where scan_en keeps
-# their scan inputs out of every path, so these pins carry no check there.
+# In functional mode the scan inputs are false paths, so the first flop of
+# each chain, and each slice's scan inputs, have no check to constrain.
+set scan_ends {}
+if {$::env(MODE) eq "func"} {
+  foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only] {
+    dict set scan_ends [get_full_name $pin] 1
+  }
+}
 set unconstrained [with_output_to_variable output {check_setup -verbose -unconstrained_endpoints}]
 set open 0
 foreach line [split $output \n] {
   set line [string trim $line]
   if {$line eq "" || [string match {*There are * unconstrained endpoints*} $line]} continue
-  if {$::env(MODE) eq "func" && [regexp {^g_slice\[\d+\]\.u_slice/scan_in\[\d+\]$} $line]} continue
+  if {[dict exists $scan_ends $line]} continue
   if {[string match {\[INFO*} $line]} continue
   puts "unconstrained: $line"
   incr open
@@ -132,6 +138,7 @@ foreach corner {slow fast} {
     set item "$::env(DESIGN_NAME):slack:$check/$::env(MODE)/$corner"
     puts [format "slack %s %.1f ps" $item [sta::time_sta_ui $slack]]
     if {$slack < 0 && ![listed $item]} {
+      report_checks -path_delay $side -scene $corner -format full_clock
       fail "$check slack in mode $::env(MODE) at $corner corner"
     }
   }

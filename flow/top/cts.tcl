@@ -21,6 +21,11 @@ set_signoff_parts -noise_cures 0
 # buffers too; sign-off holds it in each mode.
 unset_case_analysis [get_ports scan_en]
 
+# The scan ports are cut in functional mode. Their hold checks come back
+# here, so that the chain ends get the buffers that shift mode needs.
+unset_path_exceptions -hold -from [get_ports scan_in*]
+unset_path_exceptions -hold -to [get_ports scan_out*]
+
 # The slices' clock pins are sinks with the insertion delay of their timing
 # views, which the tree balances against the band's registers.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
@@ -34,6 +39,8 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports scan_in*]
+unset_path_exceptions -hold -to [get_ports scan_out*]
 estimate_parasitics -placement
 
 # The register clock's tree is far deeper than that of cfg_clk, whose

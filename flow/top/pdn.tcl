@@ -33,8 +33,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# slices, M7 down to their M6 strap pins
-define_pdn_grid -macro -name slice -cells nat_slice -voltage_domains CORE
+# Slices, M7 down to their M6 strap pins. Their signal pins stand on M5 at
+# the south edge, so the band's M5 straps stop a micron short of every slice
+# to leave the router room at the pins (end-of-line rules).
+define_pdn_grid -macro -name slice -cells nat_slice -voltage_domains CORE -halo 1.08
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
