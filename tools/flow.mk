@@ -1,4 +1,4 @@
-THREADS := 4
+THREADS := 8
 BUILD_DIR ?= build
 STAMP_DIR := $(BUILD_DIR)/stamps
 
