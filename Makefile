@@ -7,7 +7,8 @@ SIGNOFF := signoff
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
 .PHONY: all check bench bench-slice bench-top early early-slice early-top \
-  floorplan-check floorplan-slice floorplan-top floorplan-broken pictures model signoff signoff-slice signoff-top
+  floorplan-check floorplan-slice floorplan-top floorplan-broken pictures model signoff signoff-slice signoff-top \
+  gate-broken bump-sources
 
 all: nat_top-final
 
@@ -68,12 +69,18 @@ signoff: signoff-slice signoff-top
 signoff-slice: nat_slice-final nat_slice-abstract
 	$(SIGNOFF) run signoff/nat_slice.toml -j 4
 
-signoff-top: signoff-slice nat_top-final
+signoff-top: signoff-slice nat_top-final bump-sources
 	$(SIGNOFF) run signoff/nat_top.toml -j 2
+
+# The top's supply feed points for sign-off come from the grid's bump list.
+# The committed copy must match the grid that the flow builds.
+bump-sources: $(BUILD_DIR)/nat_top/pdn.odb
+	python3 scripts/bump_sources.py $(BUILD_DIR)/nat_top/bumps.csv $(BUILD_DIR)/nat_top/bumps.toml
+	cmp $(BUILD_DIR)/nat_top/bumps.toml signoff/nat_top_bumps.toml
 
 # continuous integration: the README names this target
 CHECKS := bench-slice bench-top nat_slice-final nat_slice-gate nat_slice-abstract \
-  nat_top-final nat_top-gate gate-broken early-slice early-top floorplan-slice floorplan-top floorplan-broken
+  nat_top-final nat_top-gate gate-broken bump-sources early-slice early-top floorplan-slice floorplan-top floorplan-broken
 
 check:
 	scripts/run_checks.sh $(CHECKS)

@@ -1,4 +1,4 @@
-include = "signoff/nat_top.limits.toml"
+include = ["signoff/nat_top.limits.toml", "signoff/nat_top_bumps.toml"]
 design = "designs/nat_top.json"
 patience = 4
 related_clocks = [["clk", "cfg_clk"]]
