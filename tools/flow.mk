@@ -182,3 +182,8 @@ broken_gate = mkdir -p $(3) && cp $(BUILD_DIR)/$(1)/final.spef $(3)/ && \
 # a picture of a placed or routed level: $(1) level, $(2) DEF, $(3) PNG
 picture = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(LEFS_$(1))" \
   DEF_FILE=$(2) PNG_FILE=$(3) RESOLUTION=$(if $(filter nat_top,$(1)),0.2,0.12) openroad -no_splash -exit scripts/picture.tcl
+
+# equivalence of the last netlist of each level with its RTL
+NETLIST_nat_slice := $(BUILD_DIR)/nat_slice/final.v
+NETLIST_nat_top := $(BUILD_DIR)/nat_top/final.v
+include tools/eqcheck.mk
