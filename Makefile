@@ -80,7 +80,8 @@ bump-sources: $(BUILD_DIR)/nat_top/pdn.odb
 
 # continuous integration: the README names this target
 CHECKS := bench-slice bench-top nat_slice-final nat_slice-gate nat_slice-abstract \
-  nat_top-final nat_top-gate gate-broken bump-sources early-slice early-top floorplan-slice floorplan-top floorplan-broken
+  nat_top-final nat_top-gate gate-broken bump-sources equiv-nat_slice equiv-nat_top equiv-broken \
+  early-slice early-top floorplan-slice floorplan-top floorplan-broken
 
 check:
 	scripts/run_checks.sh $(CHECKS)
