@@ -8,7 +8,7 @@ SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
 .PHONY: all check bench bench-slice bench-top early early-slice early-top \
   floorplan-check floorplan-slice floorplan-top floorplan-broken pictures model signoff signoff-slice signoff-top \
-  gate-broken bump-sources
+  gate-broken bump-sources macro-power ir-maps
 
 all: nat_top-final
 
@@ -71,6 +71,18 @@ signoff-slice: nat_slice-final nat_slice-abstract
 
 signoff-top: signoff-slice nat_top-final bump-sources
 	$(SIGNOFF) run signoff/nat_top.toml -j 2
+
+# after a sign-off run: each SRAM's power against the specification's, and
+# the virus-power IR maps of both supplies of both levels
+macro-power:
+	python3 scripts/macro_power.py $(SIGNOFF_OUT)/nat_slice/power/instances.tsv
+	! python3 scripts/macro_power.py tests/cases/macro_power_low.tsv > $(BUILD_DIR)/macro_power_low.log
+
+ir-maps:
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/nat_slice/ir/VDD.voltage.csv $(BUILD_DIR)/nat_slice/ir_vdd.png --bin 0.5 --scale 1.4
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/nat_slice/ir/VSS.voltage.csv $(BUILD_DIR)/nat_slice/ir_vss.png --bin 0.5 --scale 1.4 --ground
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/nat_top/ir/VDD.voltage.csv $(BUILD_DIR)/nat_top/ir_vdd.png --bin 2 --scale 1.0
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/nat_top/ir/VSS.voltage.csv $(BUILD_DIR)/nat_top/ir_vss.png --bin 2 --scale 1.0 --ground
 
 # The top's supply feed points for sign-off come from the grid's bump list.
 # The committed copy must match the grid that the flow builds.
