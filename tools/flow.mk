@@ -179,6 +179,18 @@ broken_gate = mkdir -p $(3) && cp $(BUILD_DIR)/$(1)/final.spef $(3)/ && \
   ! $(call run_env,$(1)) RESULTS_DIR=$(3) REPORTS_DIR=$(3) SLOW_LIB_FILES="$(call corner_libs,SS) $(LIBS_$(1))" \
     FAST_LIB_FILES="$(call corner_libs,FF) $(FAST_LIBS_$(1))" MODE=func MODE_SDC=$(3)/broken.sdc $(PNR) flow/common/gate.tcl
 
+# slice skew over its flip-flops from sign-off's netlist and parasitics:
+# $(1) the slice's sign-off folder, $(2) corners, $(3) constraints
+clock_skew = SIGNOFF_DIR=$(1) CORNERS="$(2)" SDC_FILE=$(3) \
+  $(foreach corner,SS FF TT,LIB_FILES_$(corner)="$(call corner_libs,$(corner)) $(MACRO_LIBS)") \
+  $(PNR) scripts/clock_skew.tcl
+
+# flat timing of both levels: $(1) the slice's and $(2) the top's sign-off
+# folders, $(3) corners, $(4) constraints of each mode
+flat_timing = SLICE_SIGNOFF=$(1) TOP_SIGNOFF=$(2) CORNERS="$(3)" SDC_FILES="$(4)" \
+  $(foreach corner,SS FF,LIB_FILES_$(corner)="$(call corner_libs,$(corner)) $(MACRO_LIBS)") \
+  $(PNR) scripts/flat_timing.tcl
+
 # a picture of a placed or routed level: $(1) level, $(2) DEF, $(3) PNG
 picture = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(LEFS_$(1))" \
   DEF_FILE=$(2) PNG_FILE=$(3) RESOLUTION=$(if $(filter nat_top,$(1)),0.2,0.12) openroad -no_splash -exit scripts/picture.tcl
