@@ -65,12 +65,61 @@ model:
 # the whole sign-off of each level, slice first, then the project's own
 # scripts; outside CI
 signoff: signoff-slice signoff-top
+	$(MAKE) levels macro-power ir-maps
 
 signoff-slice: nat_slice-final nat_slice-abstract
 	$(SIGNOFF) run signoff/nat_slice.toml -j 4
 
 signoff-top: signoff-slice nat_top-final bump-sources
 	$(SIGNOFF) run signoff/nat_top.toml -j 2
+
+# targets that sign-off does not judge, measured on its output of both
+# levels; outside CI, since they need the routed sign-off runs
+SIGNED_SLICE := $(SIGNOFF_OUT)/nat_slice
+SIGNED_TOP := $(SIGNOFF_OUT)/nat_top
+LEVELS_DIR := $(BUILD_DIR)/levels
+
+.PHONY: levels levels-slvt levels-skew levels-ir levels-flat levels-floorplan levels-broken
+
+levels: levels-slvt levels-skew levels-ir levels-flat levels-floorplan
+
+levels-slvt:
+	scripts/slvt_share.py $(SIGNED_SLICE)/layout/final.v $(SIGNED_TOP)/layout/final.v
+
+levels-skew:
+	@mkdir -p $(LEVELS_DIR)
+	$(call clock_skew,$(SIGNED_SLICE),SS FF TT,$(SDC_nat_slice)) > $(LEVELS_DIR)/clock_skew.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|INFO|Error)" $(LEVELS_DIR)/clock_skew.log; exit $$status
+
+levels-ir:
+	scripts/clock_ir.py $(SIGNED_SLICE) $(SIGNED_TOP)
+
+levels-flat:
+	@mkdir -p $(LEVELS_DIR)
+	$(call flat_timing,$(SIGNED_SLICE),$(SIGNED_TOP),SS FF,constraints/nat_top_func.sdc constraints/nat_top_shift.sdc) \
+	  > $(LEVELS_DIR)/flat_timing.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|INFO|Error)" $(LEVELS_DIR)/flat_timing.log; exit $$status
+
+levels-floorplan:
+	$(call check_floorplan,nat_slice,$(SIGNED_SLICE)/layout/final.def)
+	$(call check_floorplan,nat_top,$(SIGNED_TOP)/layout/final.def)
+
+# each of these checks must reject a small pair of levels built to miss its
+# limits, and a missing file
+levels-broken:
+	@mkdir -p $(LEVELS_DIR)
+	@! scripts/slvt_share.py tests/cases/check_slice/layout/final.v tests/cases/check_top/layout/final.v > $(LEVELS_DIR)/broken_slvt.log
+	@grep -q "FAIL slvt/nat_slice" $(LEVELS_DIR)/broken_slvt.log
+	@! scripts/clock_ir.py tests/cases/check_slice tests/cases/check_top > $(LEVELS_DIR)/broken_ir.log
+	@grep -q "FAIL clock/VDD/nat_slice" $(LEVELS_DIR)/broken_ir.log
+	@! scripts/clock_ir.py tests/cases/check_slice tests/cases/missing > $(LEVELS_DIR)/broken_ir_missing.log
+	@grep -q "FAIL read .*missing" $(LEVELS_DIR)/broken_ir_missing.log
+	@! $(call clock_skew,tests/cases/check_slice,SS,tests/cases/check_func.sdc) > $(LEVELS_DIR)/broken_skew.log 2>&1
+	@grep -q "FAIL skew/SS/clk" $(LEVELS_DIR)/broken_skew.log
+	@! $(call clock_skew,tests/cases/check_slice,SS FF,tests/cases/check_func.sdc) > $(LEVELS_DIR)/broken_skew_missing.log 2>&1
+	@grep -q "FAIL read .*FF.spef" $(LEVELS_DIR)/broken_skew_missing.log
+	@! $(call flat_timing,tests/cases/check_slice,tests/cases/check_top,SS,tests/cases/check_func.sdc) > $(LEVELS_DIR)/broken_flat.log 2>&1
+	@grep -q "FAIL hold/func/SS" $(LEVELS_DIR)/broken_flat.log
+	@grep -q "FAIL skew/SS/clk" $(LEVELS_DIR)/broken_flat.log
 
 # after a sign-off run: each SRAM's power against the specification's, and
 # the virus-power IR maps of both supplies of both levels
@@ -93,7 +142,7 @@ bump-sources: $(BUILD_DIR)/nat_top/pdn.odb
 # continuous integration: the README names this target
 CHECKS := bench-slice bench-top nat_slice-final nat_slice-gate nat_slice-abstract \
   nat_top-final nat_top-gate gate-broken bump-sources equiv-nat_slice equiv-nat_top equiv-broken \
-  early-slice early-top floorplan-slice floorplan-top floorplan-broken
+  early-slice early-top floorplan-slice floorplan-top floorplan-broken levels-broken
 
 check:
 	scripts/run_checks.sh $(CHECKS)

@@ -325,7 +325,10 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
     if {![$shape isVia]} {
       set layer [$shape getTechLayer]
       if {[$layer getRoutingLevel] > $highest} {
