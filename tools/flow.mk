@@ -142,27 +142,26 @@ endef
 $(eval $(call level_rules,nat_slice))
 $(eval $(call level_rules,nat_top))
 
-# slice views for the top, one corner a session, so that no corner's delays
-# leak into another's view
-SLICE_ABSTRACT_INPUTS := $(call stamps,flow/slice/abstract.tcl $(SDC_nat_slice) $(BUILD_DIR)/nat_slice/final.odb)
+# LEF and timing views of a routed level, one corner a session, so that no
+# corner's delays leak into another's view. The slice's feed the top; the
+# top's are its hand-off views. $(1) level, $(2) corner, $(3) its libraries
+define abstract_rule
+$(BUILD_DIR)/$(1)/$(1)_$(2).lib $(if $(filter ss,$(2)),$(BUILD_DIR)/$(1)/$(1).lef) &: $$(call stamps,flow/common/abstract.tcl $(SDC_$(1)) $(BUILD_DIR)/$(1)/final.odb $(4))
+	@echo "$$@"
+	@$$(call run_env,$(1)) CORNER=$(2) LIB_FILES="$$(call corner_libs,$(3)) $(4)" \
+	  $(PNR) flow/common/abstract.tcl > $(BUILD_DIR)/$(1)/abstract_$(2).log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/abstract_$(2).log; false)
+endef
 
-$(BUILD_DIR)/nat_slice/nat_slice_ss.lib $(BUILD_DIR)/nat_slice/nat_slice.lef &: $(SLICE_ABSTRACT_INPUTS)
-	@echo "$@"
-	@$(call run_env,nat_slice) CORNER=ss LIB_FILES="$(call corner_libs,SS) $(MACRO_LIBS)" \
-	  $(PNR) flow/slice/abstract.tcl > $(BUILD_DIR)/nat_slice/abstract_ss.log 2>&1
+$(eval $(call abstract_rule,nat_slice,ss,SS,$(MACRO_LIBS)))
+$(eval $(call abstract_rule,nat_slice,ff,FF,$(MACRO_LIBS)))
+$(eval $(call abstract_rule,nat_slice,tt,TT,$(MACRO_LIBS)))
+$(eval $(call abstract_rule,nat_top,ss,SS,$(BUILD_DIR)/nat_slice/nat_slice_ss.lib))
+$(eval $(call abstract_rule,nat_top,ff,FF,$(BUILD_DIR)/nat_slice/nat_slice_ff.lib))
+$(eval $(call abstract_rule,nat_top,tt,TT,$(BUILD_DIR)/nat_slice/nat_slice_tt.lib))
 
-$(BUILD_DIR)/nat_slice/nat_slice_ff.lib: $(SLICE_ABSTRACT_INPUTS)
-	@echo "$@"
-	@$(call run_env,nat_slice) CORNER=ff LIB_FILES="$(call corner_libs,FF) $(MACRO_LIBS)" \
-	  $(PNR) flow/slice/abstract.tcl > $(BUILD_DIR)/nat_slice/abstract_ff.log 2>&1
-
-$(BUILD_DIR)/nat_slice/nat_slice_tt.lib: $(SLICE_ABSTRACT_INPUTS)
-	@echo "$@"
-	@$(call run_env,nat_slice) CORNER=tt LIB_FILES="$(call corner_libs,TT) $(MACRO_LIBS)" \
-	  $(PNR) flow/slice/abstract.tcl > $(BUILD_DIR)/nat_slice/abstract_tt.log 2>&1
-
-.PHONY: nat_slice-abstract
+.PHONY: nat_slice-abstract nat_top-abstract
 nat_slice-abstract: $(foreach corner,ss ff tt,$(BUILD_DIR)/nat_slice/nat_slice_$(corner).lib) $(BUILD_DIR)/nat_slice/nat_slice.lef
+nat_top-abstract: $(foreach corner,ss ff tt,$(BUILD_DIR)/nat_top/nat_top_$(corner).lib) $(BUILD_DIR)/nat_top/nat_top.lef
 
 # floorplan and scan targets of a placed database: $(1) level, $(2) database
 check_floorplan = CHECK_DESIGN=$(2) TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(LEFS_$(1))" \
