@@ -8,7 +8,7 @@ SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
 .PHONY: all check bench bench-slice bench-top early early-slice early-top \
   floorplan-check floorplan-slice floorplan-top floorplan-broken pictures model signoff signoff-slice signoff-top \
-  gate-broken bump-sources macro-power ir-maps
+  gate-broken bump-sources macro-power ir-maps handoff
 
 all: nat_top-final
 
@@ -57,6 +57,18 @@ floorplan-broken: $(BUILD_DIR)/nat_slice/placed.odb
 pictures: $(BUILD_DIR)/nat_slice/final.def $(BUILD_DIR)/nat_top/final.def
 	$(call picture,nat_slice,$(BUILD_DIR)/nat_slice/final.def,$(BUILD_DIR)/nat_slice/final.png) > $(BUILD_DIR)/nat_slice/picture.log 2>&1
 	$(call picture,nat_top,$(BUILD_DIR)/nat_top/final.def,$(BUILD_DIR)/nat_top/final.png) > $(BUILD_DIR)/nat_top/picture.log 2>&1
+
+# hand-off views of both levels: GDS, LEF, Liberty at SS, FF and TT, the
+# routed netlist, its parasitics and the constraints of both modes
+HANDOFF := $(BUILD_DIR)/handoff
+
+handoff: nat_slice-abstract nat_top-abstract
+	@for level in nat_slice nat_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD_DIR)/$$level/final.gds $(BUILD_DIR)/$$level/final.v $(BUILD_DIR)/$$level/final.spef \
+	    $(BUILD_DIR)/$$level/$${level}.lef $(BUILD_DIR)/$$level/$${level}_*.lib constraints/$${level}_*.sdc $(HANDOFF)/$$level/; \
+	done
+	@ls -l $(HANDOFF)/*
 
 # protocol models, run outside CI
 model:
