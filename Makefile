@@ -6,7 +6,7 @@ include tools/flow.mk
 SIGNOFF := signoff
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
-.PHONY: all check bench bench-slice bench-top early early-slice early-top \
+.PHONY: all check bench bench-slice bench-top coverage early early-slice early-top \
   floorplan-check floorplan-slice floorplan-top floorplan-broken pictures model signoff signoff-slice signoff-top \
   gate-broken bump-sources macro-power ir-maps handoff
 
@@ -14,6 +14,11 @@ all: nat_top-final
 
 # testbench, lock and design description at both levels, with mutants
 bench: bench-slice bench-top
+
+# line and branch coverage of both levels, from RTL freeze on
+coverage:
+	$(SIGNOFF) run signoff/nat_slice.toml --only coverage --out $(SIGNOFF_OUT)/nat_slice.coverage
+	$(SIGNOFF) run signoff/nat_top.toml --only coverage --out $(SIGNOFF_OUT)/nat_top.coverage
 
 bench-slice:
 	$(SIGNOFF) run signoff/nat_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/nat_slice.bench
@@ -152,9 +157,10 @@ bump-sources: $(BUILD_DIR)/nat_top/pdn.odb
 	cmp $(BUILD_DIR)/nat_top/bumps.toml signoff/nat_top_bumps.toml
 
 # continuous integration: the README names this target
-CHECKS := bench-slice bench-top nat_slice-final nat_slice-gate nat_slice-abstract \
-  nat_top-final nat_top-gate gate-broken bump-sources equiv-nat_slice equiv-nat_top equiv-broken \
-  early-slice early-top floorplan-slice floorplan-top floorplan-broken levels-broken
+CHECKS := bench-slice bench-top coverage -- \
+  nat_slice-final nat_slice-gate nat_slice-abstract nat_top-final nat_top-gate gate-broken bump-sources \
+  equiv-nat_slice equiv-nat_top equiv-broken early-slice early-top floorplan-slice floorplan-top \
+  floorplan-broken levels-broken
 
 check:
 	scripts/run_checks.sh $(CHECKS)
