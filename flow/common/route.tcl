@@ -35,7 +35,7 @@ write_db $::env(RESULTS_DIR)/groute.odb
 
 # detailed route
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1
-repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES)" -hold_margin 5
+repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES)" -setup_margin 10 -hold_margin 5
 
 # fill the rows
 filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
