@@ -33,7 +33,8 @@ report_design_area > $::env(REPORTS_DIR)/final_area.rpt
 
 write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
-write_verilog $::env(RESULTS_DIR)/final.v
+# the netlist leaves out the cells that carry no logic
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(RESULTS_DIR)/final.v
 write_sdc $::env(RESULTS_DIR)/final.sdc
 
 # stream out; the SRAMs have an abstract only
