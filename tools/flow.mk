@@ -198,3 +198,6 @@ picture = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDI
 NETLIST_nat_slice := $(BUILD_DIR)/nat_slice/final.v
 NETLIST_nat_top := $(BUILD_DIR)/nat_top/final.v
 include tools/eqcheck.mk
+
+# gate-level simulations: scan shift through every chain, reset from all X
+include tools/gatesim.mk
