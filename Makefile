@@ -82,7 +82,7 @@ model:
 # the whole sign-off of each level, slice first, then the project's own
 # scripts; outside CI
 signoff: signoff-slice signoff-top
-	$(MAKE) levels macro-power ir-maps
+	$(MAKE) levels macro-power ir-maps scan-shift reset-x
 
 signoff-slice: nat_slice-final nat_slice-abstract
 	$(SIGNOFF) run signoff/nat_slice.toml -j 4
@@ -160,7 +160,7 @@ bump-sources: $(BUILD_DIR)/nat_top/pdn.odb
 CHECKS := bench-slice bench-top coverage -- \
   nat_slice-final nat_slice-gate nat_slice-abstract nat_top-final nat_top-gate gate-broken bump-sources \
   equiv-nat_slice equiv-nat_top equiv-broken early-slice early-top floorplan-slice floorplan-top \
-  floorplan-broken levels-broken
+  floorplan-broken levels-broken scan-shift-slice scan-shift-top-boxed scan-shift-broken reset-x reset-x-broken
 
 check:
 	scripts/run_checks.sh $(CHECKS)
