@@ -699,6 +699,17 @@ hold buffers. The
 pins are taken early on purpose and their skew is reported apart from the
 flip-flops'.
 
+In the slice, the SRAM clock pins leave the register tree and hang on a branch
+of their own from the clock port, a buffer at the port and a leaf buffer at
+every macro (each clock pin loads 25 fF). The branch reaches the macros about
+30 ps ahead of the flip-flops at SS. At the top, ``cfg_clk`` drives far fewer
+registers than ``clk``, so its root is delayed by a chain of buffers until
+its mean arrival is within one buffer's delay of the ``clk`` registers' mean.
+Scan chains are stitched by location after placement and walked again leaf by
+leaf once the trees stand, so that consecutive flops of a chain share a leaf
+buffer wherever they can. The top's M5 straps stop 1.08 um short of every
+slice, because the slices' signal pins stand on M5 at their south edges.
+
 Verification
 ------------
 

@@ -42,6 +42,13 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and leaves reset through its own two-flop synchronizer"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_slice[*].u_slice.scan_in"]
+modes = ["func"]
+reason = "in functional mode scan_en holds every scan flop on its data input, so the slices' scan inputs load no register; the equivalence check with scan_en at 0 proves that scan_in reaches no register or output"
+
 # The scan ports carry nothing in functional mode, where scan_en holds every
 # scan flop on its data input; the tester side is static there, so 100 ps
 # covers it.
