@@ -60,6 +60,9 @@ FAST_LIBS_nat_top := $(if $(SLICE_VIEWS),$(BUILD_DIR)/nat_slice/nat_slice_ff.lib
 LAYERS_nat_top := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
 GDS_nat_top := $(BUILD_DIR)/nat_slice/final.gds
 
+# commands of the place-and-route tool's own, which the layout scripts source
+HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
+
 # a stamp holds a file's checksum and is rewritten only when that changes,
 # so stages follow content, not dates
 stamps = $(patsubst %,$(STAMP_DIR)/%.md5,$(1))
@@ -72,7 +75,7 @@ $(STAMP_DIR)/%.md5: % FORCE
 FORCE:
 
 # variables of each run
-run_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD_DIR)/$(1) REPORTS_DIR=$(BUILD_DIR)/$(1) \
+run_env = TOOL_HOOKS=tools/hooks DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD_DIR)/$(1) REPORTS_DIR=$(BUILD_DIR)/$(1) \
   THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) \
   ADDITIONAL_LEFS="$(LEFS_$(1))" PLACE_DENSITY=$(DENSITY_$(1))
 
@@ -96,22 +99,22 @@ $(BUILD_DIR)/$(1)/pins.odb: $$(call stamps,$(FLOW_$(1))/pins.tcl flow/common/sli
 	@echo "$$@"
 	@$(run_env) $(PNR) $(FLOW_$(1))/pins.tcl > $$(@D)/pins.log 2>&1 || (tail -20 $$(@D)/pins.log; false)
 
-$(BUILD_DIR)/$(1)/placed.odb: $$(call stamps,$(FLOW_$(1))/place.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(SDC_$(1)) $(LIBS_$(1)) $(BUILD_DIR)/$(1)/pins.odb)
+$(BUILD_DIR)/$(1)/placed.odb: $$(call stamps,$(HOOKS) $(FLOW_$(1))/place.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(SDC_$(1)) $(LIBS_$(1)) $(BUILD_DIR)/$(1)/pins.odb)
 	@echo "$$@"
 	@$(run_env) LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" \
 	  $(PNR) $(FLOW_$(1))/place.tcl > $$(@D)/place.log 2>&1 || (tail -20 $$(@D)/place.log; false)
 
-$(BUILD_DIR)/$(1)/cts.odb: $$(call stamps,$(FLOW_$(1))/cts.tcl $(SDC_$(1)) $(LIBS_$(1)) $(FAST_LIBS_$(1)) $(BUILD_DIR)/$(1)/placed.odb)
+$(BUILD_DIR)/$(1)/cts.odb: $$(call stamps,$(HOOKS) $(FLOW_$(1))/cts.tcl $(SDC_$(1)) $(LIBS_$(1)) $(FAST_LIBS_$(1)) $(BUILD_DIR)/$(1)/placed.odb)
 	@echo "$$@"
 	@$(run_env) $(LAYERS_$(1)) SLOW_LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" FAST_LIB_FILES="$$(call corner_libs,FF) $(FAST_LIBS_$(1))" \
 	  $(PNR) $(FLOW_$(1))/cts.tcl > $$(@D)/cts.log 2>&1 || (tail -20 $$(@D)/cts.log; false)
 
-$(BUILD_DIR)/$(1)/route.odb: $$(call stamps,flow/common/route.tcl $(BUILD_DIR)/$(1)/cts.odb)
+$(BUILD_DIR)/$(1)/route.odb: $$(call stamps,$(HOOKS) flow/common/route.tcl $(BUILD_DIR)/$(1)/cts.odb)
 	@echo "$$@"
 	@$(run_env) $(LAYERS_$(1)) SLOW_LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" FAST_LIB_FILES="$$(call corner_libs,FF) $(FAST_LIBS_$(1))" \
 	  $(PNR) flow/common/route.tcl > $$(@D)/route.log 2>&1 || (tail -20 $$(@D)/route.log; false)
 
-$(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/$(1)/final.v $(BUILD_DIR)/$(1)/final.gds &: $$(call stamps,flow/common/finish.tcl $(BUILD_DIR)/$(1)/route.odb $(GDS_$(1)))
+$(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/$(1)/final.v $(BUILD_DIR)/$(1)/final.gds &: $$(call stamps,$(HOOKS) flow/common/finish.tcl $(BUILD_DIR)/$(1)/route.odb $(GDS_$(1)))
 	@echo "$$@"
 	@$(run_env) $(LAYERS_$(1)) SLOW_LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" FAST_LIB_FILES="$$(call corner_libs,FF) $(FAST_LIBS_$(1))" \
 	  KLAYOUT_TECH=$(KLAYOUT_TECH) GDS_FILES="$(CELL_GDS) $(GDS_$(1))" \
