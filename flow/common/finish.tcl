@@ -12,7 +12,7 @@ source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # wiring and rules
-set faults [check_wiring]
+source $::env(TOOL_HOOKS)/wiring_faults.tcl
 puts "wiring faults $faults"
 drt::check_drc -output_file $::env(REPORTS_DIR)/final_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/final_antenna.rpt
@@ -37,5 +37,5 @@ write_def $::env(RESULTS_DIR)/final.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(RESULTS_DIR)/final.v
 write_sdc $::env(RESULTS_DIR)/final.sdc
 
-# stream out; the SRAMs have an abstract only
-write_gds -tech $::env(KLAYOUT_TECH) -cells $::env(GDS_FILES) -allow_empty {fakeram.*} $::env(RESULTS_DIR)/final.gds
+# stream out
+source $::env(TOOL_HOOKS)/write_gds.tcl

@@ -119,7 +119,7 @@ foreach net [$block getNets] {
 if {$unrouted} {
   fail "$unrouted nets are unrouted"
 }
-set faults [check_wiring]
+source $::env(TOOL_HOOKS)/wiring_faults.tcl
 if {$faults} {
   fail "$faults wiring faults"
 }

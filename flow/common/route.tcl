@@ -14,7 +14,7 @@ unset_path_exceptions -hold -to [get_ports scan_out*]
 source $::env(SET_RC_TCL)
 set_extraction_rules_file $::env(RCX_RULES)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_signoff_parts -noise_cures 0
+source $::env(TOOL_HOOKS)/repair_settings.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* *_ASAP7_75t_R}
 unset_dont_use {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
@@ -35,7 +35,9 @@ write_db $::env(RESULTS_DIR)/groute.odb
 
 # detailed route
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1
-repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES)" -setup_margin 10 -hold_margin 5
+set setup_margin 10
+set hold_margin 5
+source $::env(TOOL_HOOKS)/routed_repair.tcl
 
 # fill the rows
 filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}

@@ -15,7 +15,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* *_ASAP7_75t_R}
 # Sign-off times by tables without crosstalk, so repairs add no repeaters
 # against switching neighbours; at the top these were 24,000 buffers on
 # the nets over the slices.
-set_signoff_parts -noise_cures 0
+source $::env(TOOL_HOOKS)/repair_settings.tcl
 
 # Scan enable stays free in the flow, so that shift paths get their hold
 # buffers too; sign-off holds it in each mode.

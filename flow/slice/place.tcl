@@ -30,7 +30,7 @@ check_placement
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock -fields {slew capacitance fanout input_pin} > $::env(REPORTS_DIR)/placed_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $::env(REPORTS_DIR)/placed_hold.rpt
-report_failing_paths -format tsv -max_count 200 -file $::env(REPORTS_DIR)/placed_failing.tsv
+source $::env(TOOL_HOOKS)/failing_paths.tcl
 report_wns
 report_tns
 report_worst_slack -max
