@@ -21,8 +21,8 @@ check_placement
 # extracted timing, functional mode
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/final.spef
-report_checks -path_delay max -group_path_count 20 -format full_clock -scene slow > $::env(REPORTS_DIR)/final_setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock -scene fast > $::env(REPORTS_DIR)/final_hold.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock -scenes slow > $::env(REPORTS_DIR)/final_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock -scenes fast > $::env(REPORTS_DIR)/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/final_drv.rpt
 report_clock_skew
 report_worst_slack -max

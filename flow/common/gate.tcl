@@ -133,12 +133,12 @@ if {$violations} {
 foreach corner {slow fast} {
   foreach {side check} {max setup min hold} {
     set slack [sta::worst_slack_cmd $side]
-    set slack [lindex [lsort -real [lmap path [find_timing_paths -path_delay $side -scene $corner -group_path_count 1] {$path slack}]] 0]
+    set slack [lindex [lsort -real [lmap path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {$path slack}]] 0]
     if {$slack eq ""} continue
     set item "$::env(DESIGN_NAME):slack:$check/$::env(MODE)/$corner"
     puts [format "slack %s %.1f ps" $item [sta::time_sta_ui $slack]]
     if {$slack < 0 && ![listed $item]} {
-      report_checks -path_delay $side -scene $corner -format full_clock
+      report_checks -path_delay $side -scenes $corner -format full_clock
       fail "$check slack in mode $::env(MODE) at $corner corner"
     }
   }

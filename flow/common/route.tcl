@@ -12,7 +12,7 @@ unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports scan_in*]
 unset_path_exceptions -hold -to [get_ports scan_out*]
 source $::env(SET_RC_TCL)
-set_extraction_rules_file $::env(RCX_RULES)
+source $::env(TOOL_HOOKS)/extraction_rules.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 source $::env(TOOL_HOOKS)/repair_settings.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* *_ASAP7_75t_R}

@@ -78,8 +78,8 @@ check_placement
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
-report_checks -path_delay max -group_path_count 20 -format full_clock -scene slow > $::env(REPORTS_DIR)/cts_setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock -scene fast > $::env(REPORTS_DIR)/cts_hold.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock -scenes slow > $::env(REPORTS_DIR)/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock -scenes fast > $::env(REPORTS_DIR)/cts_hold.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns

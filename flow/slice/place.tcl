@@ -21,7 +21,7 @@ global_connect
 
 # scan_en and test_mode are held by case analysis here, yet need their trees
 estimate_parasitics -placement
-repair_design -case_ports
+source $::env(TOOL_HOOKS)/case_port_repair.tcl
 detailed_placement
 repair_timing -setup
 detailed_placement
