@@ -142,3 +142,6 @@ Records:
 * r05_scan_ports.rst: scan ports in functional mode and the early sign-off run
 * r06_recirculation_livelock.rst: the retry livelock and its fix
 * r07_mutants.rst: mutant results at both levels and the tests added for them
+* r08_slice_route.rst: slice clock tree, routing and sign-off
+* r09_top_route.rst: top clock tree, routing, first full sign-off and RTL freeze
+* r10_coverage_build.rst: the coverage build and the ingress hash
