@@ -5,8 +5,9 @@ Each row is a run of the flow from committed files, or a trial named as such
 in its record. Slack is at SS in func mode with scan flops, clock gates, 5%
 OCV and the specification's uncertainty, on placement estimates with ideal
 clocks. Hold is read with ideal clocks and is repaired only after the clock
-tree. No run has reached global or detailed routing yet, so overflow and DRC
-columns hold the trial global routes where one was made.
+tree. Runs 1 to 6 stopped at placement, so their overflow and DRC columns hold
+trial global routes where one was made. Runs 8 and 9 are routed and give
+extracted slack from the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +133,28 @@ columns hold the trial global routes where one was made.
      - not run
      - 241,236 um2
      - r06
+   * - 8
+     - 4a3c2cc
+     - slice
+     - sign-off
+     - +51.9
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 61.1%
+     - r08
+   * - 9
+     - 4a3c2cc
+     - top
+     - sign-off
+     - +26.1
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 73.9%
+     - r09
 
 Records:
 

@@ -132,7 +132,6 @@ if {$violations} {
 # slack at both corners
 foreach corner {slow fast} {
   foreach {side check} {max setup min hold} {
-    set slack [sta::worst_slack_cmd $side]
     set slack [lindex [lsort -real [lmap path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {$path slack}]] 0]
     if {$slack eq ""} continue
     set item "$::env(DESIGN_NAME):slack:$check/$::env(MODE)/$corner"
