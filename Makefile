@@ -7,6 +7,8 @@ include tools/mutants.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
+# cores that each whole sign-off run takes; the levels run one after the other
+SIGNOFF_CORES ?= 14
 
 .PHONY: all check bench bench-slice bench-top coverage early early-slice early-top \
   floorplan-check floorplan-slice floorplan-top floorplan-broken pictures model signoff signoff-slice signoff-top \
@@ -98,10 +100,10 @@ signoff: signoff-slice signoff-top
 	$(MAKE) levels levels-grid-ir-broken macro-power ir-maps scan-shift reset-x handoff-broken
 
 signoff-slice: nat_slice-final nat_slice-abstract
-	$(SIGNOFF) run signoff/nat_slice.toml -j 4
+	$(SIGNOFF) run signoff/nat_slice.toml -j $(SIGNOFF_CORES)
 
 signoff-top: signoff-slice nat_top-final bump-sources
-	$(SIGNOFF) run signoff/nat_top.toml -j 2
+	$(SIGNOFF) run signoff/nat_top.toml -j $(SIGNOFF_CORES)
 
 # targets that sign-off does not judge, measured on its output of both
 # levels; outside CI, since they need the routed sign-off runs
@@ -194,10 +196,12 @@ bump-sources: $(BUILD_DIR)/nat_top/pdn.odb
 	python3 scripts/bump_sources.py $(BUILD_DIR)/nat_top/bumps.csv $(BUILD_DIR)/nat_top/bumps.toml
 	cmp $(BUILD_DIR)/nat_top/bumps.toml signoff/nat_top_bumps.toml
 
-# continuous integration: the README names this target
+# continuous integration: the README names this target. Targets joined by +
+# are made by one make, side by side (the top's early check runs while the
+# top is routed).
 CHECKS := bench-slice bench-top coverage -- \
-  nat_slice-final nat_slice-gate nat_slice-abstract nat_top-final nat_top-gate gate-broken bump-sources \
-  equiv-nat_slice equiv-nat_top equiv-broken early-slice early-top floorplan-slice floorplan-top \
+  nat_slice-final nat_slice-gate nat_slice-abstract nat_top-final+early-top nat_top-gate gate-broken bump-sources \
+  equiv-nat_slice equiv-nat_top equiv-broken early-slice floorplan-slice floorplan-top \
   floorplan-broken levels-broken scan-shift-slice scan-shift-top-boxed scan-shift-broken reset-x reset-x-broken
 
 check:

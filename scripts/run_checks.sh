@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Runs the named make targets and ends with one summary line; the exit status
 # is non-zero if any failed. "--" splits the targets into lanes that run side
-# by side, each in its own order, and a lane goes on after a failure.
+# by side, each in its own order, and a lane goes on after a failure. Targets
+# joined by "+" are made by one make with a job each, so that what they share
+# is built once.
 set -u
 mkdir -p build/checks
 
@@ -12,7 +14,8 @@ run_lane() {
   : > "build/checks/lane$lane.txt"
   for target in "$@"; do
     start=$(date +%s)
-    if make --no-print-directory "$target" > "build/checks/$target.log" 2>&1; then
+    local goals=(${target//+/ })
+    if make --no-print-directory -j "${#goals[@]}" "${goals[@]}" > "build/checks/$target.log" 2>&1; then
       status=pass
     else
       status=FAIL
