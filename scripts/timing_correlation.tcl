@@ -97,22 +97,9 @@ if {$extraction eq "tool"} {
   write_spef $spef
 } else {
   set spef $out_dir/signoff_rules.spef
-  file delete $spef
-  set commands {}
-  foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-    lappend commands "read_lef $lef"
-  }
-  lappend commands "read_def $out_dir/routed.def"
-  # the platform's via values, which its LEF lacks
-  foreach {line layer kohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read [open $::env(SET_RC_TCL)]]] {
-    lappend commands "\[\[ord::get_db_tech\] findLayer $layer\] setResistance [expr {$kohms * 1000.0}]"
-  }
-  lappend commands "define_process_corner -ext_model_index 0 X"
-  lappend commands "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  lappend commands "write_spef $spef"
-  exec openroad -no_splash -exit << [join $commands \n] > $out_dir/extraction.log 2>@1
-  if {![file exists $spef]} {
-    puts "Error: the extraction wrote no parasitics, see $out_dir/extraction.log"
+  source flow/common/signoff_extraction.tcl
+  if {[catch {signoff_extraction $out_dir/routed.def $spef $out_dir/extraction.log} message]} {
+    puts "Error: $message"
     exit 1
   }
 }

@@ -46,32 +46,15 @@ source $::env(TOOL_HOOKS)/routed_repair.tcl
 if {[info exists ::env(SIGNOFF_HOLD)] && $::env(SIGNOFF_HOLD)} {
   # The router's own extraction reads the long clock trunks lighter than
   # sign-off's does, and hold at FF about 10 ps better on the crossbar's gated
-  # branches. Hold is therefore repaired once more on sign-off's extraction:
-  # OpenROAD's extractor with the platform's rules and cut resistances, one
-  # file for both corners.
+  # branches. Hold is therefore repaired once more on sign-off's extraction.
+  source flow/common/signoff_extraction.tcl
   proc signoff_parasitics {name} {
-    set spef $::env(RESULTS_DIR)/$name.spef
-    file delete $spef
-    write_def $::env(RESULTS_DIR)/$name.def
-    set commands {}
-    foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-      lappend commands "read_lef $lef"
-    }
-    lappend commands "read_def $::env(RESULTS_DIR)/$name.def"
-    # the platform's via values, which its LEF lacks
-    foreach {line layer kohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read [open $::env(SET_RC_TCL)]]] {
-      lappend commands "\[\[ord::get_db_tech\] findLayer $layer\] setResistance [expr {$kohms * 1000.0}]"
-    }
-    lappend commands "define_process_corner -ext_model_index 0 X"
-    lappend commands "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-    lappend commands "write_spef $spef"
-    exec openroad -no_splash -exit << [join $commands \n] > $::env(REPORTS_DIR)/${name}_extraction.log 2>@1
-    if {![file exists $spef]} {
-      error "extraction of $name wrote no parasitics"
-    }
-    file delete $::env(RESULTS_DIR)/$name.def
+    set def $::env(RESULTS_DIR)/$name.def
+    write_def $def
+    signoff_extraction $def $::env(RESULTS_DIR)/$name.spef $::env(REPORTS_DIR)/${name}_extraction.log
+    file delete $def
     foreach corner {slow fast} {
-      read_spef -corner $corner $spef
+      read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
     }
   }
   source $::env(TOOL_HOOKS)/signoff_timing.tcl
