@@ -13,14 +13,7 @@ if {[file extension $design] eq ".def"} {
 }
 set block [ord::get_db_block]
 set level [$block getName]
-set failures 0
-
-proc result {name passed detail} {
-  puts [format "%-4s %-14s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-  if {!$passed} {
-    incr ::failures
-  }
-}
+source [file join $script_dir level_checks.tcl]
 
 proc microns {value} {
   ord::dbu_to_microns $value

@@ -2,51 +2,7 @@ set slice_dir $::env(SLICE_SIGNOFF)
 set top_dir $::env(TOP_SIGNOFF)
 set corners $::env(CORNERS)
 set skew_limit_ps 120.0
-set failures 0
-
-proc result {name passed detail} {
-  puts [format "%-4s %-24s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-  if {!$passed} {
-    incr ::failures
-  }
-}
-
-proc give_up {name detail} {
-  result $name 0 $detail
-  puts "$::failures checks failed"
-  exit 1
-}
-
-proc needed {path} {
-  if {![file readable $path]} {
-    give_up read "missing $path"
-  }
-  return $path
-}
-
-# sign-off keeps its own copies of the sequential libraries, in which a clock
-# gate with its enable held still passes the clock; read those where they
-# exist, or gated registers drop out of timing
-proc library {path} {
-  set copy [file join $::top_dir liberty [string trimleft $path /]]
-  if {[file readable $copy]} {
-    return $copy
-  }
-  needed $path
-}
-
-# the timer reads a divider other than / wrongly without OpenSTA's own commands
-proc check_divider {spef} {
-  set stream [open $spef]
-  set divider ""
-  while {[gets $stream line] >= 0 && $divider eq ""} {
-    regexp {^\*DIVIDER\s+(\S+)} $line -> divider
-  }
-  close $stream
-  if {$divider ne "/"} {
-    give_up read "$spef has divider '$divider', only / is read"
-  }
-}
+source [file join [file dirname [file normalize [info script]]] level_checks.tcl]
 
 proc module_of {netlist} {
   set stream [open $netlist]
@@ -90,7 +46,7 @@ foreach corner $corners {
     give_up read "no LIB_FILES_$corner for the corner $corner"
   }
   foreach lib $::env(LIB_FILES_$corner) {
-    read_liberty -corner $corner [library $lib]
+    read_liberty -corner $corner [library $top_dir $lib]
   }
 }
 set memories {}

@@ -3,27 +3,7 @@ set slice_dir $::env(SLICE_SIGNOFF)
 set out_dir $::env(OUT_DIR)
 set limit_pct 1.0
 set volts 0.7
-set failures 0
-
-proc result {name passed detail} {
-  puts [format "%-4s %-18s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-  if {!$passed} {
-    incr ::failures
-  }
-}
-
-proc give_up {name detail} {
-  result $name 0 $detail
-  puts "$::failures checks failed"
-  exit 1
-}
-
-proc needed {path} {
-  if {![file readable $path]} {
-    give_up read "missing $path"
-  }
-  return $path
-}
+source [file join [file dirname [file normalize [info script]]] level_checks.tcl]
 
 proc lines_of {path} {
   set stream [open [needed $path]]
