@@ -40,7 +40,8 @@ again from the release layout.
      - y 2.151 to 376.659
      - 6.25 for each net
 
-Pin positions are taken from ``nat_top.lef`` of run 12.
+Pin positions are taken from ``nat_top.lef`` of run 17; its signal pins are
+those of run 12, and only the supply pins moved with the grid of run 16.
 
 Clocks
 ------
@@ -100,9 +101,10 @@ and maximum clock tree paths. Those figures include the SRAM clock pins,
 which each slice taps 8.5 to 14.7 ps ahead of the mean of its flip-flops at
 SS (``make levels-skew``, run 11), and the on-chip variation derates, so
 their range is wider than the flat figures.
-At 20 ps of input transition the views of run 12's layout gave the figures
-below. Run 17's tree is deeper (the skew limit of 25 ps), so these are to be
-taken again from its views:
+At 20 ps of input transition the views of run 17's layout give the figures
+below (``scripts/view_figures.py`` on ``nat_top_ss.lib``, ``nat_top_tt.lib``
+and ``nat_top_ff.lib``, rising edge). Run 17's tree is deeper than run 12's
+(its skew limit is 25 ps), which put 68 to 81 ps on ``clk`` at SS:
 
 .. list-table::
    :header-rows: 1
@@ -111,14 +113,14 @@ taken again from its views:
      - ``clk`` min / max (ps)
      - ``cfg_clk`` min / max (ps)
    * - ``nat_top_ss.lib``
-     - 555.1 / 669.0
-     - 595.6 / 613.1
+     - 636.1 / 736.7
+     - 658.2 / 676.7
    * - ``nat_top_tt.lib``
-     - 435.2 / 532.6
-     - 444.3 / 461.4
+     - 497.3 / 569.1
+     - 490.4 / 503.1
    * - ``nat_top_ff.lib``
-     - 361.4 / 454.1
-     - 354.1 / 371.3
+     - 410.7 / 473.4
+     - 390.6 / 400.7
 
 Resets
 ------
@@ -453,24 +455,24 @@ Timing models
      - Minimum ``cfg_clk`` period (ps)
    * - ``nat_top_ss.lib``
      - SS, 0.63 V, 100 C
-     - 822.7
-     - 814.0
+     - 817.7
+     - 847.6
    * - ``nat_top_tt.lib``
      - TT, 0.70 V, 25 C
-     - 665.7
-     - 573.6
+     - 639.4
+     - 601.9
    * - ``nat_top_ff.lib``
      - FF, 0.77 V, 0 C
-     - 588.0
-     - 439.9
+     - 540.0
+     - 464.5
 
-Periods are those of run 12's views. Each view is written from the routed
-layout and its parasitics at one corner and includes the slices through their
-own views of the same corner. At SS the input pins load 0.68 to 21.6 fF
-(2.19 fF for the median pin) and accept 277 to 320 ps of transition. The
-outputs may drive 92.16 fF (46.08 fF on 120 ``verdict*_data`` bits, 184.32 fF
-on ``desc*_ready``) with at most 320 ps of transition. Each pin's figures are
-in the views.
+Periods are those of run 17's views (``scripts/view_figures.py``). Each view
+is written from the routed layout and its parasitics at one corner and
+includes the slices through their own views of the same corner. At SS the 571
+input pins load 0.68 to 19.2 fF (2.26 fF for the median pin) and accept 272
+to 320 ps of transition. The outputs may drive 92.16 fF (46.08 fF on 147
+``verdict*_data`` bits) with at most 320 ps of transition. Each pin's figures
+are in the views.
 
 The SRAM macros have a single typical view (0.7 V, 25 C), which is used at
 every corner with a derate of 10% early and late on the macro arcs in the
