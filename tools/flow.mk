@@ -103,7 +103,7 @@ $(BUILD_DIR)/$(1)/pins.odb: $$(call stamps,$(FLOW_$(1))/pins.tcl flow/common/sli
 	@echo "$$@"
 	@$(run_env) $(PNR) $(FLOW_$(1))/pins.tcl > $$(@D)/pins.log 2>&1 || (tail -20 $$(@D)/pins.log; false)
 
-$(BUILD_DIR)/$(1)/placed.odb: $$(call stamps,$(HOOKS) $(FLOW_$(1))/place.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(SDC_$(1)) $(LIBS_$(1)) $(BUILD_DIR)/$(1)/pins.odb)
+$(BUILD_DIR)/$(1)/placed.odb $(BUILD_DIR)/$(1)/placed.def &: $$(call stamps,$(HOOKS) $(FLOW_$(1))/place.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(SDC_$(1)) $(LIBS_$(1)) $(BUILD_DIR)/$(1)/pins.odb)
 	@echo "$$@"
 	@$(run_env) LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" \
 	  $(PNR) $(FLOW_$(1))/place.tcl > $$(@D)/place.log 2>&1 || (tail -20 $$(@D)/place.log; false)
