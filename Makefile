@@ -9,6 +9,8 @@ SIGNOFF := signoff
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 # cores that each whole sign-off run takes; the levels run one after the other
 SIGNOFF_CORES ?= 14
+# options of both whole runs: SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_FLAGS ?=
 
 .PHONY: all check bench bench-slice bench-top coverage early early-slice early-top \
   floorplan-check floorplan-slice floorplan-top floorplan-broken pictures model signoff signoff-slice signoff-top \
@@ -100,10 +102,10 @@ signoff: signoff-slice signoff-top
 	$(MAKE) levels levels-grid-ir-broken macro-power ir-maps scan-shift reset-x handoff-broken
 
 signoff-slice: nat_slice-final nat_slice-abstract
-	$(SIGNOFF) run signoff/nat_slice.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/nat_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-slice nat_top-final bump-sources
-	$(SIGNOFF) run signoff/nat_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/nat_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # targets that sign-off does not judge, measured on its output of both
 # levels; outside CI, since they need the routed sign-off runs
