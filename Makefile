@@ -97,9 +97,10 @@ model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD_DIR))/model
 
 # the whole sign-off of each level, slice first, then the project's own
-# scripts; outside CI
+# scripts one after the other (the IR maps read the grid estimate's output);
+# outside CI. With make -j2 the top's layout is built during the slice's run.
 signoff: signoff-slice signoff-top
-	$(MAKE) levels levels-grid-ir-broken macro-power ir-maps scan-shift reset-x handoff-broken
+	$(MAKE) -j1 levels levels-grid-ir-broken macro-power ir-maps scan-shift reset-x handoff-broken
 
 signoff-slice: nat_slice-final nat_slice-abstract
 	$(SIGNOFF) run signoff/nat_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
