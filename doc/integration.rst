@@ -11,9 +11,10 @@ Brechin-NAT interface specification, and the behaviour behind the ports in the
 Brechin-NAT specification.
 
 Figures that depend on the layout are taken from the runs named in
-``runs/README.rst``. The top's current layout and its full sign-off run are
-run 17's. Figures of earlier runs are named as such. They will be taken
-again from the release layout.
+``runs/README.rst``. The release layouts are the slice of run 11 and the top
+of run 17, and run 18 is their release sign-off from a clean clone of
+release 1.0 (commit 8bc603a); it rebuilt the same layouts. Figures of earlier
+runs are named as such.
 
 .. list-table::
    :header-rows: 1
@@ -215,10 +216,12 @@ its data input, and ``scan_out`` is not observed.
      - 892, 892, 892, 893
      - ``clk``
 
-The chain lengths come from ``scan_chains.txt`` of both levels (run 11
-layouts, unchanged by run 12's ECO). The 48 chains hold 68,291 flops, and the
+The chain lengths come from ``scan_chains.txt`` of both levels (the slice of
+run 11, the top of run 17; the top's order of flops changed with the
+placement of run 16, its lengths did not). The 48 chains hold 68,291 flops, and the
 longest takes 26.4 us to load at 100 MHz. Scan shift simulation passes every
-chain of both levels (run 11).
+chain of both levels, with the routed slice netlists in place in the top
+(run 14; run 18 again).
 
 Port budgets
 ------------
@@ -551,4 +554,4 @@ the platform with no layout. In both GDS files their cells are present and
 empty, so the chip must merge the real memory layout under those names
 before its own DRC and LVS. The slice cell inside the top's GDS holds the
 same 203,551 shapes and 274,028 instances as the slice's own GDS (both files
-as built for run 12, read with KLayout).
+as built by the release run, run 18, read with KLayout).

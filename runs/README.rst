@@ -221,6 +221,17 @@ extracted slack from the sign-off command.
      - 
      - 74.1%
      - r17
+   * - 18
+     - 8bc603a
+     - slice and top
+     - release sign-off from a clean clone (make signoff, release bars)
+     - +59.9 (slice), +42.7 (top)
+     - 0
+     - +7.0 (slice), +11.5 (top)
+     - 0
+     - 0 (drc check)
+     - 61.2%, 74.1%
+     - r18
 
 Records:
 
@@ -241,3 +252,4 @@ Records:
 * r15_timing_correlation.rst: the route stage's timing against sign-off's
 * r16_top_grid_pin_columns.rst: the top grid under the slices' pin columns
 * r17_top_tree_and_hold.rst: the top's tree skew limit, hold on sign-off's extraction and the full sign-off run
+* r18_release.rst: release 1.0, its sign-off from a clean clone and the views built
