@@ -147,7 +147,11 @@ named as the testbench prints them, within the runs chosen with
        wrap and expired sessions look fresh.
      - minor
      - The sweeper takes a slot every 4,096 cycles whatever the load.
-     - ``sweeper_ages_sessions`` in the ``directed`` run, ``virus`` run
+     - ``sweeper_ages_sessions`` in the ``directed`` run, ``virus`` run,
+       ``saturated_slice_counters`` (``registers``, slice 0) and
+       ``sweeper_slots_in_a_saturated_slice`` (``backpressure``, slice 7),
+       which also fail when the sweeper takes more than one slot in 4,096
+       cycles under load
    * - R17
      - Twelve upright macros in a 213 um slice left six pin channels of about
        2 um for about 534 pins each.

@@ -351,9 +351,12 @@ The sweeper reads one set in every slot that no descriptor uses, taking the
 sets in turn, and invalidates every valid way of that set that has expired
 against the current ``time_now`` and timeouts. A slice accepts at most 2,047
 descriptor slots in a row, so the sweeper also gets a slot at least every
-4,096 cycles whatever the load. A whole sweep then takes at most about 1.05
-million cycles (0.9 ms), far below the 4.5 h in which the 16-bit time wraps at
-the reset tick period, so an expired session never looks fresh again.
+4,096 cycles whatever the load. It takes no more than that under load: a slice
+fed a descriptor in every slot gives the sweeper exactly one slot in 2,048 and
+starts 2,047 descriptors in every 4,096 cycles. A whole sweep then takes at
+most about 1.05 million cycles (0.9 ms), far below the 4.5 h in which the
+16-bit time wraps at the reset tick period, so an expired session never looks
+fresh again.
 
 Slice pipeline
 --------------
@@ -765,11 +768,13 @@ where it stands, inside the top. The testbench has 12 runs, chosen by
        taken), port 0 held not ready while port 1 gives at least 750 verdicts
        per 1,000 cycles, port 1 held not ready while port 0 gives at least 450
        in 600 cycles, mixed hairpin and pending traffic with both ports
-       stalling at random
+       stalling at random, and the last slice saturated by one session, in
+       which the sweeper ages one session every 4,096 cycles and no more
    * - ``registers``
      - reset values, unmapped addresses, read and write, byte strobes,
        read-only registers, read and write to one register in one cycle,
-       address and data apart, ``TIME_NOW`` ticks, counters
+       address and data apart, ``TIME_NOW`` ticks, counters, and the
+       sweeper's forced slots in a saturated slice 0
    * - ``directed``
      - TCP states, miss rules, full sets, window checks, window scale,
        timeouts and their boundary, refresh at the timeout edge, sweeper
