@@ -232,6 +232,17 @@ extracted slack from the sign-off command.
      - 0 (drc check)
      - 61.2%, 74.1%
      - r18
+   * - 19
+     - d330ab1
+     - slice and top
+     - bench and mutants (layouts of run 18)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r19
 
 Records:
 
@@ -253,3 +264,4 @@ Records:
 * r16_top_grid_pin_columns.rst: the top grid under the slices' pin columns
 * r17_top_tree_and_hold.rst: the top's tree skew limit, hold on sign-off's extraction and the full sign-off run
 * r18_release.rst: release 1.0, its sign-off from a clean clone and the views built
+* r19_sweeper_rate.rst: the sweeper's rate in a saturated slice and the last top mutant
