@@ -78,6 +78,9 @@ $(STAMP_DIR)/%.md5: % FORCE
 .PHONY: FORCE
 FORCE:
 
+# stamps reached through pattern rules are kept like the others
+.PRECIOUS: $(STAMP_DIR)/%.md5
+
 # variables of each run
 run_env = TOOL_HOOKS=tools/hooks DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD_DIR)/$(1) REPORTS_DIR=$(BUILD_DIR)/$(1) \
   THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) \
@@ -158,7 +161,7 @@ $(eval $(call level_rules,nat_top))
 # corner's delays leak into another's view. The slice's feed the top; the
 # top's are its hand-off views. $(1) level, $(2) corner, $(3) its libraries
 define abstract_rule
-$(BUILD_DIR)/$(1)/$(1)_$(2).lib $(if $(filter ss,$(2)),$(BUILD_DIR)/$(1)/$(1).lef) &: $$(call stamps,flow/common/abstract.tcl $(SDC_$(1)) $(BUILD_DIR)/$(1)/final.odb $(4))
+$(BUILD_DIR)/$(1)/$(1)_$(2).lib $(BUILD_DIR)/$(1)/handoff_$(2).lib $(if $(filter ss,$(2)),$(BUILD_DIR)/$(1)/$(1).lef) &: $$(call stamps,flow/common/abstract.tcl $(SDC_$(1)) $(BUILD_DIR)/$(1)/final.odb $(4))
 	@echo "$$@"
 	@$$(call run_env,$(1)) CORNER=$(2) LIB_FILES="$$(call corner_libs,$(3)) $(4)" \
 	  $(PNR) flow/common/abstract.tcl > $(BUILD_DIR)/$(1)/abstract_$(2).log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/abstract_$(2).log; false)
@@ -174,6 +177,35 @@ $(eval $(call abstract_rule,nat_top,tt,TT,$(BUILD_DIR)/nat_slice/nat_slice_tt.li
 .PHONY: nat_slice-abstract nat_top-abstract
 nat_slice-abstract: $(foreach corner,ss ff tt,$(BUILD_DIR)/nat_slice/nat_slice_$(corner).lib) $(BUILD_DIR)/nat_slice/nat_slice.lef
 nat_top-abstract: $(foreach corner,ss ff tt,$(BUILD_DIR)/nat_top/nat_top_$(corner).lib) $(BUILD_DIR)/nat_top/nat_top.lef
+
+# Liberty of the macros that each level's hand-off views are timed with
+VIEW_LIBS_nat_slice_SS := $(MACRO_LIBS)
+VIEW_LIBS_nat_slice_FF := $(MACRO_LIBS)
+VIEW_LIBS_nat_slice_TT := $(MACRO_LIBS)
+VIEW_LIBS_nat_top_SS := $(BUILD_DIR)/nat_slice/nat_slice_ss.lib
+VIEW_LIBS_nat_top_FF := $(BUILD_DIR)/nat_slice/nat_slice_ff.lib
+VIEW_LIBS_nat_top_TT := $(BUILD_DIR)/nat_slice/nat_slice_tt.lib
+
+# hand-off parasitics (sign-off's extraction of the final layout) and the
+# hand-off constraints of each mode, as plain SDC: $(1) level
+define handoff_rules
+$(BUILD_DIR)/$(1)/extracted.spef: $$(call stamps,flow/common/extract.tcl flow/common/signoff_extraction.tcl $(BUILD_DIR)/$(1)/final.def)
+	@echo "$$@"
+	@$$(call run_env,$(1)) $(PNR) flow/common/extract.tcl > $(BUILD_DIR)/$(1)/extract.log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/extract.log; false)
+
+$(BUILD_DIR)/$(1)/handoff_%.sdc: $$(call stamps,scripts/handoff_sdc.tcl constraints/$(1)_%.sdc $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/extracted.spef $(VIEW_LIBS_$(1)_SS) $(VIEW_LIBS_$(1)_FF) $(VIEW_LIBS_$(1)_TT))
+	@echo "$$@"
+	@DESIGN_DB=$(BUILD_DIR)/$(1)/final.odb SPEF_FILE=$(BUILD_DIR)/$(1)/extracted.spef \
+	  SDC_IN=constraints/$(1)_$$*.sdc SDC_OUT=$$@ \
+	  $$(foreach corner,SS FF TT,LIB_FILES_$$(corner)="$$(call corner_libs,$$(corner)) $$(VIEW_LIBS_$(1)_$$(corner))") \
+	  $(PNR) scripts/handoff_sdc.tcl > $(BUILD_DIR)/$(1)/handoff_$$*.log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/handoff_$$*.log; false)
+
+.PHONY: $(1)-handoff-views
+$(1)-handoff-views: $(1)-abstract $(BUILD_DIR)/$(1)/extracted.spef $(BUILD_DIR)/$(1)/handoff_func.sdc $(BUILD_DIR)/$(1)/handoff_shift.sdc
+endef
+
+$(eval $(call handoff_rules,nat_slice))
+$(eval $(call handoff_rules,nat_top))
 
 # floorplan and scan targets of a placed database: $(1) level, $(2) database
 check_floorplan = CHECK_DESIGN=$(2) TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(LEFS_$(1))" \
