@@ -72,25 +72,51 @@ pictures: $(BUILD_DIR)/nat_slice/final.def $(BUILD_DIR)/nat_top/final.def
 	$(call picture,nat_top,$(BUILD_DIR)/nat_top/final.def,$(BUILD_DIR)/nat_top/final.png) > $(BUILD_DIR)/nat_top/picture.log 2>&1
 
 # hand-off views of both levels: GDS, LEF, Liberty at SS, FF and TT, the
-# routed netlist, its parasitics and the constraints of both modes
+# routed netlist, sign-off's parasitics and plain SDC of both modes. Each SDC
+# is then read with only the netlist, Liberty and parasitics, and its worst
+# slack held to sign-off's for the same layout: by default from slack-only
+# sign-off runs, and after a whole sign-off run from its folders
+# (HANDOFF_SIGNOFF=$(SIGNOFF_OUT)).
 HANDOFF := $(BUILD_DIR)/handoff
+HANDOFF_SLACK := $(BUILD_DIR)/handoff_slack
+HANDOFF_SIGNOFF ?= $(HANDOFF_SLACK)
+HANDOFF_LEVELS := nat_slice nat_top
+HANDOFF_CHECK = $(foreach corner,SS FF TT,LIB_FILES_$(corner)="$(call corner_libs,$(corner))") \
+  python3 scripts/handoff_check.py --build $(BUILD_DIR) $(foreach lib,$(MACRO_LIBS),--macro-lib $(lib))
 
-handoff: nat_slice-abstract nat_top-abstract
+.PHONY: handoff-slack
+handoff-slack: nat_slice-final nat_slice-abstract nat_top-final
+	$(SIGNOFF) run signoff/nat_slice.toml --only slack -j $(SIGNOFF_CORES) --out $(HANDOFF_SLACK)/nat_slice
+	$(SIGNOFF) run signoff/nat_top.toml --only slack -j $(SIGNOFF_CORES) --out $(HANDOFF_SLACK)/nat_top
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff-views) $(if $(filter $(HANDOFF_SLACK),$(HANDOFF_SIGNOFF)),handoff-slack)
 	@rm -rf $(HANDOFF)
-	@for level in nat_slice nat_top; do \
+	@for level in $(HANDOFF_LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD_DIR)/$$level/final.gds $(BUILD_DIR)/$$level/final.v $(BUILD_DIR)/$$level/final.spef \
-	    $(BUILD_DIR)/$$level/$${level}.lef $(BUILD_DIR)/$$level/$${level}_*.lib constraints/$${level}_*.sdc $(HANDOFF)/$$level/; \
+	  cp $(BUILD_DIR)/$$level/final.gds $(BUILD_DIR)/$$level/final.v $(BUILD_DIR)/$$level/$${level}.lef $(HANDOFF)/$$level/; \
+	  for corner in ss ff tt; do cp $(BUILD_DIR)/$$level/handoff_$$corner.lib $(HANDOFF)/$$level/$${level}_$$corner.lib; done; \
+	  cp $(BUILD_DIR)/$$level/extracted.spef $(HANDOFF)/$$level/final.spef; \
+	  for mode in func shift; do cp $(BUILD_DIR)/$$level/handoff_$$mode.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc; done; \
 	done
 	python3 scripts/handoff_manifest.py $(HANDOFF) --build $(BUILD_DIR) --stamps $(STAMP_DIR) --commit $$(git rev-parse --short HEAD)
+	@echo "reading the hand-off SDC of both levels, see $(BUILD_DIR)/handoff_check.log"
+	@$(HANDOFF_CHECK) $(HANDOFF) --work $(BUILD_DIR)/handoff_check $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(HANDOFF_SIGNOFF)/$(level)) \
+	  > $(BUILD_DIR)/handoff_check.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(BUILD_DIR)/handoff_check.log; exit $$status
 
-# the manifest must refuse a hand-off folder that lacks a view
+# the manifest must refuse a hand-off folder that lacks a view, and the SDC
+# check must refuse the project's own constraints (they source the sign-off
+# helper) and a Liberty view whose area is not the footprint
 handoff-broken: handoff
 	@rm -rf $(HANDOFF)_broken
 	@cp -r $(HANDOFF) $(HANDOFF)_broken
 	@rm $(HANDOFF)_broken/nat_top/nat_top_ff.lib
 	@! python3 scripts/handoff_manifest.py $(HANDOFF)_broken --build $(BUILD_DIR) --commit test > $(HANDOFF)_broken.log 2>&1
 	@grep -q "FAIL nat_top: Liberty view .*nat_top_ff.lib is missing" $(HANDOFF)_broken.log
+	@sed -i 's/^\( *area : \)[0-9.]*;/\11.000;/' $(HANDOFF)_broken/nat_slice/nat_slice_ss.lib
+	@! $(HANDOFF_CHECK) $(HANDOFF)_broken --work $(BUILD_DIR)/handoff_check_broken --levels nat_slice --modes func --corners SS \
+	  --sdc nat_slice/func=constraints/nat_slice_func.sdc --signoff nat_slice=$(HANDOFF_SIGNOFF)/nat_slice > $(HANDOFF)_broken_check.log 2>&1
+	@grep -q "FAIL area/nat_slice/SS: Liberty area 1.000 um2" $(HANDOFF)_broken_check.log
+	@grep -q "FAIL sdc/nat_slice/func/SS: Error: .*must not source a file: /opt/signoff/sdc.tcl" $(HANDOFF)_broken_check.log
 
 # protocol models, run outside CI
 model:
@@ -100,7 +126,7 @@ model:
 # scripts one after the other (the IR maps read the grid estimate's output);
 # outside CI. With make -j2 the top's layout is built during the slice's run.
 signoff: signoff-slice signoff-top
-	$(MAKE) -j1 levels levels-grid-ir-broken macro-power ir-maps scan-shift reset-x handoff-broken
+	$(MAKE) -j1 levels levels-grid-ir-broken macro-power ir-maps scan-shift reset-x handoff-broken HANDOFF_SIGNOFF=$(SIGNOFF_OUT)
 
 signoff-slice: nat_slice-final nat_slice-abstract
 	$(SIGNOFF) run signoff/nat_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

@@ -516,38 +516,80 @@ Hand-off
 ``make handoff`` collects the views of both levels into ``build/handoff``, one
 folder for each level, and ``scripts/handoff_manifest.py`` lists them in
 ``build/handoff/MANIFEST.tsv``. The manifest gives every file's level, kind,
-corner or mode and checksum, the database it was written from with that
-database's checksum, and the commit. The script fails when a view is
-missing, empty or not a copy of the file it came from, when a file is not a
-view, and when a LEF or Liberty view is older than the flow's checksum of its
-database.
+corner or mode, checksum and the script that wrote it, the database it was
+written from with that database's checksum, and the commit. The script fails
+when a view is missing, empty or not a copy of the file it came from, when a
+file is not a view, and when a LEF, Liberty or SDC view is older than the
+flow's checksum of its database.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Files in each level's folder
+     - Written by
      - Notes
    * - GDS
      - ``final.gds``
+     - ``flow/common/finish.tcl``
      - the top holds the slice layout, and each slice the cells of its SRAM
        macros
    * - LEF
      - ``<level>.lef``
+     - ``flow/common/abstract.tcl``
      - abstract, obstruction over the whole outline
    * - Liberty
      - ``<level>_ss.lib``, ``<level>_ff.lib``, ``<level>_tt.lib``
-     - the top's include the slices
+     - ``flow/common/abstract.tcl``
+     - one corner a session; the top's include the slices; the cell's area
+       is the LEF footprint (27,429.441 um2 for the slice, 334,983.198 um2
+       for the top), while the flow's own views, which the top's synthesis
+       reads, keep the standard-cell area
    * - Netlist
      - ``final.v``
+     - ``flow/common/finish.tcl``
      - routed, without fill, decap and tap cells
    * - SPEF
      - ``final.spef``
-     - the flow's extraction
+     - ``flow/common/extract.tcl``
+     - sign-off's extraction of the final layout, one file for every corner
    * - SDC
      - ``<level>_func.sdc``, ``<level>_shift.sdc``
-     - from ``constraints/``, they source sign-off's ``sdc.tcl`` for
-       ``at_mean_arrival``
+     - ``scripts/handoff_sdc.tcl``
+     - plain SDC of each mode, see below
+
+Each hand-off SDC is written from the routed database. The script reads the
+project's constraint file of that mode as sign-off does, with the clock tree
+built and the hand-off parasitics loaded at SS, FF and TT, and writes out
+each constraint command as it was called. That covers the clocks, clock
+uncertainty, case analysis, derates, port drivers and loads, port delays and
+exceptions. Object lists become ``get_ports``, ``get_pins``, ``get_clocks``
+and ``get_lib_cells`` queries of the routed netlist, with whole buses as
+``name[*]``. A port delay keeps its clock and the reference pin that sign-off
+uses, the register clock pin nearest the mean clock arrival, and a comment
+above its first use gives that pin's arrival at each corner. The project's
+comments are copied in place, so every exception keeps its written reason.
+The file sources nothing, builds no list in Tcl and calls no procedure of
+the project or of sign-off. It ends with ``set_propagated_clock``, because
+the netlist holds the clock tree.
+
+``make handoff`` then reads each SDC in a new OpenSTA session at SS, FF and
+TT, with only the hand-off netlist, the kit's cell Liberty, the SRAM Liberty
+(and the slice views at the top) and the hand-off SPEF. In that session
+``source`` is an error. The check fails on any error or warning from the
+netlist on, on an unconstrained endpoint, and on a worst setup or hold slack
+more than 1 ps from sign-off's at that corner and mode for the same final
+DEF. Sign-off's figures come from ``signoff run --only slack`` runs of both
+levels, or from the whole sign-off run when ``make signoff`` calls it. It
+also compares the area of every Liberty view with the LEF's ``SIZE``. The
+kit's clock gates give their clock arc the condition ``ENA + !ENA SE``,
+which OpenSTA takes as false when ``SE`` is held at 1 by case analysis, so
+in shift mode every gated register would be unclocked. The check sessions
+read a copy of the kit's sequential Liberty without that condition, as
+sign-off does. A chip-level tool that evaluates the condition correctly
+needs no such copy. ``make handoff-broken`` shows that the check fails on
+the project's own constraint file, which sources sign-off's helper, and on
+a Liberty view whose area is not the footprint.
 
 The SRAM macros (``fakeram_256x128``, ``fakeram_256x64``) are abstracts of
 the platform with no layout. In both GDS files their cells are present and

@@ -25,14 +25,19 @@ def md5(path):
 
 
 def expected(level):
+    """Each view: its name in the hand-off folder, kind, corner or mode, the
+    file in the level's build folder that it copies, and the script that
+    wrote that file."""
     views = [
-        ("final.gds", "GDS", "-"),
-        (f"{level}.lef", "LEF", "-"),
-        ("final.v", "netlist", "-"),
-        ("final.spef", "SPEF", "-"),
+        ("final.gds", "GDS", "-", "final.gds", "flow/common/finish.tcl"),
+        (f"{level}.lef", "LEF", "-", f"{level}.lef", "flow/common/abstract.tcl"),
+        ("final.v", "netlist", "-", "final.v", "flow/common/finish.tcl"),
+        ("final.spef", "SPEF", "-", "extracted.spef", "flow/common/extract.tcl"),
     ]
-    views += [(f"{level}_{corner.lower()}.lib", "Liberty", corner) for corner in ("SS", "FF", "TT")]
-    views += [(f"{level}_{mode}.sdc", "SDC", mode) for mode in ("func", "shift")]
+    views += [(f"{level}_{corner.lower()}.lib", "Liberty", corner, f"handoff_{corner.lower()}.lib",
+               "flow/common/abstract.tcl") for corner in ("SS", "FF", "TT")]
+    views += [(f"{level}_{mode}.sdc", "SDC", mode, f"handoff_{mode}.sdc", "scripts/handoff_sdc.tcl")
+              for mode in ("func", "shift")]
     return views
 
 
@@ -57,7 +62,7 @@ for level in args.levels:
 
     folder = args.handoff / level
     views = expected(level)
-    for name, kind, corner in views:
+    for name, kind, corner, built, writer in views:
         path = folder / name
         if not path.is_file():
             failures.append(f"{level}: {kind} view {path} is missing")
@@ -65,19 +70,15 @@ for level in args.levels:
         if path.stat().st_size == 0:
             failures.append(f"{level}: {kind} view {path} is empty")
             continue
-        # the constraints come from the repository, every other view from the
-        # level's build folder
-        origin = pathlib.Path("constraints", name) if kind == "SDC" else args.build / level / name
+        origin = args.build / level / built
         checksum = md5(path)
         if not origin.is_file() or md5(origin) != checksum:
             failures.append(f"{level}: {path} is not a copy of {origin}")
-        elif stamp and kind in ("LEF", "Liberty") and origin.stat().st_mtime < stamp.stat().st_mtime:
+        elif stamp and kind in ("LEF", "Liberty", "SDC") and origin.stat().st_mtime < stamp.stat().st_mtime:
             failures.append(f"{level}: {origin} is older than {database}")
-        source = str(origin) if kind == "SDC" else str(database)
-        source_md5 = "-" if kind == "SDC" else database_md5
-        rows.append([level, name, kind, corner, checksum, source, source_md5, args.commit])
+        rows.append([level, name, kind, corner, checksum, writer, str(database), database_md5, args.commit])
 
-    known = {name for name, _, _ in views}
+    known = {view[0] for view in views}
     if folder.is_dir():
         for path in sorted(folder.iterdir()):
             if path.name not in known:
@@ -89,6 +90,6 @@ if failures:
     sys.exit(1)
 
 out = args.out or args.handoff / "MANIFEST.tsv"
-header = ["level", "file", "kind", "corner_or_mode", "md5", "database", "database_md5", "commit"]
+header = ["level", "file", "kind", "corner_or_mode", "md5", "written_by", "database", "database_md5", "commit"]
 out.write_text("\n".join("\t".join(row) for row in [header] + rows) + "\n")
 print(f"wrote {out}: {len(rows)} views of {len(args.levels)} levels at {args.commit}")
