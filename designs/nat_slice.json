@@ -31,6 +31,7 @@
       "rtl/reset_sync.sv",
       "rtl/nat_timebase.sv",
       "rtl/nat_regs.sv",
+      "rtl/gated_register.sv",
       "rtl/nat_fifo.sv",
       "rtl/nat_ingress.sv",
       "rtl/nat_recirc.sv",

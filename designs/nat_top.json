@@ -5,6 +5,7 @@
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",
     "rtl/clock_gate.sv",
+    "rtl/gated_register.sv",
     "rtl/slice_tcp.sv",
     "rtl/slice_expiry.sv",
     "rtl/slice_pipe.sv",

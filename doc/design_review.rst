@@ -6,6 +6,11 @@ requirements and the plan, each working concrete cases through it. Rows R1 to
 R20 are the faults they showed in the plan, and rows C1 to C5 those shown in
 the plan once the first fixes were in. Rows I1 to I11 are faults found later in
 the implementation, by sign-off runs, the project's scripts and mutants.
+Rows Q1 and Q2 come from the review of the split clock gates of the top's
+registers (release 1.1). That review worked full, empty, push and pop in
+one cycle, a reset in mid-traffic and scan shift through both queue
+organisations at depths 1 to 4, and compared the old and new units cycle by
+cycle on random stimulus in two simulators; it found no change of function.
 Each row gives the failing case, the fix, and the test or run that covers
 it. Tests are
 named as the testbench prints them, within the runs chosen with
@@ -296,3 +301,18 @@ named as the testbench prints them, within the runs chosen with
      - The shift now runs through all 48 chains with the routed slice
        netlists in place, and a broken-chain case must fail.
      - ``make scan-shift-top``, ``scan-shift-top-broken`` (runs/r14)
+   * - Q1
+     - Split into 32-bit groups, the top's registers had 1,289 gate copies,
+       each a clock of its own in the simulator. The bench's runs then took
+       47 s together instead of 24 s, over the 40 s that sign-off asks for.
+     - moderate
+     - Groups of 64 bits.
+     - bench time in ``signoff run --only bench`` (runs/r25)
+   * - Q2
+     - Each group wrote its slice of one output variable from a process of
+       its own, so one variable had several ``always_ff`` drivers. The
+       simulator's lint stopped on it with default options.
+     - minor
+     - A register of its own for each group, assigned to its slice of the
+       output.
+     - lint of ``gated_register`` with default options

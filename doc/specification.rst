@@ -710,7 +710,18 @@ registers than ``clk``, so its root is delayed by a chain of buffers until
 its mean arrival is within one buffer's delay of the ``clk`` registers' mean.
 Scan chains are stitched by location after placement and walked again leaf by
 leaf once the trees stand, so that consecutive flops of a chain share a leaf
-buffer wherever they can. The top's M5 straps stop 1.08 um short of every
+buffer wherever they can.
+
+Every clock-gated register of the top (queue words, request, column, result
+and verdict output registers, the ingress stages and the pending entries) is
+split into groups of up to 64 bits, each with its own copy of the clock gate
+on the same enable. The bits of a wide word are placed along the band next
+to their bus, so one gate for the whole word would drive a deep subtree over
+up to 390 um, and its registers would be clocked apart from those of their
+sources and loads. At the top the chains of one clock also share their flops
+out again once the tree stands, gate by gate along a path through the
+gates' centres, so that a gate's flops follow one another in one chain.
+Each chain keeps its length, its scan ports and its parity. The top's M5 straps stop 1.08 um short of every
 slice, because the slices' signal pins stand on M5 at their south edges.
 
 Verification

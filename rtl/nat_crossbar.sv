@@ -409,7 +409,6 @@ module nat_crossbar
     logic        load_port;
     logic        load_needs_port;
     logic        load_needs_recirc;
-    logic        request_clk;
 
     always_comb begin
       if (load_lane) begin
@@ -443,16 +442,15 @@ module nat_crossbar
       end
     end
 
-    clock_gate u_request_gate (
-      .clk       (clk),
-      .enable    (load_new || load_lane),
-      .scan_en   (scan_en),
-      .gated_clk (request_clk)
+    gated_register #(
+      .WIDTH ($bits(slice_req_t))
+    ) u_request (
+      .clk     (clk),
+      .enable  (load_new || load_lane),
+      .scan_en (scan_en),
+      .d       (load_req),
+      .q       (request)
     );
-
-    always_ff @(posedge request_clk) begin
-      request <= load_req;
-    end
 
     assign req_data[k] = request;
 
@@ -497,7 +495,6 @@ module nat_crossbar
     slice_res_t column_res;
     slice_res_t filled_res;
     verdict_t   filled_verdict;
-    logic       column_clk;
 
     always_comb begin
       filled_res = res_data[k];
@@ -520,16 +517,15 @@ module nat_crossbar
       end
     end
 
-    clock_gate u_column_gate (
-      .clk       (clk),
-      .enable    (res_valid[k]),
-      .scan_en   (scan_en),
-      .gated_clk (column_clk)
+    gated_register #(
+      .WIDTH ($bits(slice_res_t))
+    ) u_column (
+      .clk     (clk),
+      .enable  (res_valid[k]),
+      .scan_en (scan_en),
+      .d       (filled_res),
+      .q       (column_res)
     );
-
-    always_ff @(posedge column_clk) begin
-      column_res <= filled_res;
-    end
 
     // result queues behind the column register, which the arbiters can also take from
     logic [1:0] column_to_port;
@@ -680,7 +676,6 @@ module nat_crossbar
   logic              recirc_queued;
   logic              recirc_found;
   slice_res_t        recirc_chosen;
-  logic              result_clk;
 
   // a retry result has no queue entry and goes first, which works because only one retry is in flight
   assign retry_arrived = |column_retry;
@@ -711,16 +706,15 @@ module nat_crossbar
     end
   end
 
-  clock_gate u_result_gate (
-    .clk       (clk),
-    .enable    (recirc_found),
-    .scan_en   (scan_en),
-    .gated_clk (result_clk)
+  gated_register #(
+    .WIDTH ($bits(slice_res_t))
+  ) u_result (
+    .clk     (clk),
+    .enable  (recirc_found),
+    .scan_en (scan_en),
+    .d       (recirc_chosen),
+    .q       (result)
   );
-
-  always_ff @(posedge result_clk) begin
-    result <= recirc_chosen;
-  end
 
   // verdict ports
   logic [1:0] transfer;
@@ -735,13 +729,12 @@ module nat_crossbar
     logic [OUT_BITS-1:0]     chosen;
     logic                    spare_valid;
     logic [OUT_BITS-1:0]     spare;
-    logic                    spare_clk;
     logic [OUT_BITS-1:0]     next_out;
     logic                    load;
     logic                    out_held;
     logic [3:0]              out_slot;
     logic [VERDICT_BITS-1:0] out_data;
-    logic                    out_clk;
+    logic [VERDICT_BITS+4:0] out_word;
     verdict_t                recirc_verdict;
 
     assign recirc_verdict = verdict_t'(recirc_verdict_data[port]);
@@ -797,29 +790,27 @@ module nat_crossbar
     end
 
     // the spare takes every grant and is used only while the output register is full
-    clock_gate u_spare_gate (
-      .clk       (clk),
-      .enable    (push),
-      .scan_en   (scan_en),
-      .gated_clk (spare_clk)
+    gated_register #(
+      .WIDTH (OUT_BITS)
+    ) u_spare (
+      .clk     (clk),
+      .enable  (push),
+      .scan_en (scan_en),
+      .d       (chosen),
+      .q       (spare)
     );
 
-    always_ff @(posedge spare_clk) begin
-      spare <= chosen;
-    end
-
-    clock_gate u_out_gate (
-      .clk       (clk),
-      .enable    (load),
-      .scan_en   (scan_en),
-      .gated_clk (out_clk)
+    gated_register #(
+      .WIDTH (1 + 4 + VERDICT_BITS)
+    ) u_out (
+      .clk     (clk),
+      .enable  (load),
+      .scan_en (scan_en),
+      .d       ({next_out[OUT_BITS-1], next_out[OUT_BITS-2 -: 4], verdict_unpack(next_out[STORED_BITS-1:0], next_out[STORED_BITS +: 3])}),
+      .q       (out_word)
     );
 
-    always_ff @(posedge out_clk) begin
-      out_held <= next_out[OUT_BITS-1];
-      out_slot <= next_out[OUT_BITS-2 -: 4];
-      out_data <= verdict_unpack(next_out[STORED_BITS-1:0], next_out[STORED_BITS +: 3]);
-    end
+    assign {out_held, out_slot, out_data} = out_word;
 
     assign verdict_data[port] = out_data;
 

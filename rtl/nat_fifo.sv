@@ -46,21 +46,15 @@ module nat_fifo #(
     end
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_word
-      logic             word_clk;
-      logic [WIDTH-1:0] word;
-
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (push && write_index == INDEX_BITS'(i)),
-        .scan_en   (scan_en),
-        .gated_clk (word_clk)
+      gated_register #(
+        .WIDTH (WIDTH)
+      ) u_word (
+        .clk     (clk),
+        .enable  (push && write_index == INDEX_BITS'(i)),
+        .scan_en (scan_en),
+        .d       (push_data),
+        .q       (words[i])
       );
-
-      always_ff @(posedge word_clk) begin
-        word <= push_data;
-      end
-
-      assign words[i] = word;
     end
 
     assign head = words[read_index];
@@ -73,8 +67,6 @@ module nat_fifo #(
     for (genvar i = 0; i < DEPTH; i++) begin : g_word
       logic             shift;
       logic             write;
-      logic             word_clk;
-      logic [WIDTH-1:0] word;
       logic [WIDTH-1:0] behind;
 
       // the last entry never shifts
@@ -87,18 +79,15 @@ module nat_fifo #(
       end
       assign write = push && write_slot == COUNT_BITS'(i);
 
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (shift || write),
-        .scan_en   (scan_en),
-        .gated_clk (word_clk)
+      gated_register #(
+        .WIDTH (WIDTH)
+      ) u_word (
+        .clk     (clk),
+        .enable  (shift || write),
+        .scan_en (scan_en),
+        .d       (write ? push_data : behind),
+        .q       (words[i])
       );
-
-      always_ff @(posedge word_clk) begin
-        word <= write ? push_data : behind;
-      end
-
-      assign words[i] = word;
     end
 
     assign head = words[0];

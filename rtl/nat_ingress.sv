@@ -106,14 +106,15 @@ module nat_ingress
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
     logic                   first_valid;
     slice_req_t             first_req;
-    logic                   first_clk;
     logic [95:0]            tuple;
     logic                   hairpin;
     logic                   second_valid;
     slice_req_t             second_req;
     logic [23:0]            second_low;
     logic [23:0]            second_high;
-    logic                   second_clk;
+    slice_req_t             next_req;
+    logic [23:0]            next_low;
+    logic [23:0]            next_high;
     logic [23:0]            hash;
     logic [2:0]             slice;
     logic                   opening_syn;
@@ -133,16 +134,15 @@ module nat_ingress
       end
     end
 
-    clock_gate u_first_gate (
-      .clk       (clk),
-      .enable    (ready_q[lane]),
-      .scan_en   (scan_en),
-      .gated_clk (first_clk)
+    gated_register #(
+      .WIDTH ($bits(slice_req_t))
+    ) u_first (
+      .clk     (clk),
+      .enable  (ready_q[lane]),
+      .scan_en (scan_en),
+      .d       (in_req[lane]),
+      .q       (first_req)
     );
-
-    always_ff @(posedge first_clk) begin
-      first_req <= in_req[lane];
-    end
 
     // partial hashes of the two tuple halves, pool match
     assign tuple = desc_tuple(first_req.desc);
@@ -163,24 +163,27 @@ module nat_ingress
       end
     end
 
-    clock_gate u_second_gate (
-      .clk       (clk),
-      .enable    (first_valid),
-      .scan_en   (scan_en),
-      .gated_clk (second_clk)
-    );
-
-    always_ff @(posedge second_clk) begin
-      second_req <= first_req;
-      second_req.hairpin <= hairpin;
+    always_comb begin
+      next_req = first_req;
+      next_req.hairpin = hairpin;
       // Only h[31:16] and h[7:0] are used, kept as bits 23:8 and 7:0. The row
       // index is written out here because the coverage build of the simulator
       // miscomputes a function call in this loop.
       for (int j = 0; j < 24; j++) begin
-        second_low[j] <= ^(tuple & CRC_ROWS[(j < 8) ? j : j + 8] & LOW_BYTES);
-        second_high[j] <= ^(tuple & CRC_ROWS[(j < 8) ? j : j + 8] & ~LOW_BYTES);
+        next_low[j] = ^(tuple & CRC_ROWS[(j < 8) ? j : j + 8] & LOW_BYTES);
+        next_high[j] = ^(tuple & CRC_ROWS[(j < 8) ? j : j + 8] & ~LOW_BYTES);
       end
     end
+
+    gated_register #(
+      .WIDTH ($bits(slice_req_t) + 48)
+    ) u_second (
+      .clk     (clk),
+      .enable  (first_valid),
+      .scan_en (scan_en),
+      .d       ({next_req, next_low, next_high}),
+      .q       ({second_req, second_low, second_high})
+    );
 
     // hash, slice and set
     assign hash = second_low ^ second_high ^ {CRC_CONSTANT[31:16], CRC_CONSTANT[7:0]};

@@ -337,7 +337,6 @@ module nat_recirc
     logic park_here;
     logic retry_here;
     logic released_here;
-    logic entry_clk;
 
     assign released_here = (held_done[0] && held_done_slot[0] == 4'(i))
                         || (held_done[1] && held_done_slot[1] == 4'(i));
@@ -383,20 +382,18 @@ module nat_recirc
       end
     end
 
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (park_here),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
     logic        port;
     desc_t       parked;
 
-    always_ff @(posedge entry_clk) begin
-      port <= result.port;
-      parked <= park_desc;
-    end
+    gated_register #(
+      .WIDTH (1 + $bits(desc_t))
+    ) u_entry (
+      .clk     (clk),
+      .enable  (park_here),
+      .scan_en (scan_en),
+      .d       ({result.port, park_desc}),
+      .q       ({port, parked})
+    );
 
     assign entry_port[i] = port;
     assign entry_desc[i] = parked;
