@@ -1,6 +1,13 @@
 # Once the tree is built, each chain is walked leaf by leaf: the flops of a
 # leaf buffer follow one another, so that shift paths see almost no skew and
-# need hold buffers only where the chain passes to the next leaf.
+# need hold buffers only where the chain passes to the next leaf. With
+# scan_order_by_gate set, the leaves are also taken clock gate by clock gate.
+# A link between the subtrees of two gates is clocked through two uncommon
+# paths from above both gates and needs hold buffers in both modes, so those
+# links are kept few.
+if {![info exists ::scan_order_by_gate]} {
+  set ::scan_order_by_gate 0
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -17,6 +24,54 @@ proc driven_net {inst} {
     $pin connect $net
   }
   return $net
+}
+
+# the clock gate above a leaf net, or the clock port for an ungated one
+proc gate_above {net} {
+  global gate_of_net
+  if {[info exists gate_of_net($net)]} {
+    return $gate_of_net($net)
+  }
+  set found ""
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    if {[string match "ICG*" [[$inst getMaster] getName]]} {
+      set found [$inst getName]
+    } else {
+      set input [$inst findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set found [gate_above [$input getNet]]
+      }
+    }
+  }
+  if {$found eq ""} {
+    set found "port"
+  }
+  set gate_of_net($net) $found
+  return $found
+}
+
+# the clock port at the root of a clock net
+proc clock_root {net} {
+  while {![llength [$net getBTerms]]} {
+    set next ""
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal]} continue
+      foreach name {CLK A} {
+        set input [[$pin getInst] findITerm $name]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          set next [$input getNet]
+          break
+        }
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  [lindex [$net getBTerms] 0] getName
 }
 
 # buffers left driving nothing
@@ -49,20 +104,112 @@ foreach line [split [read $source] \n] {
 }
 close $source
 
+set heads {}
+dict for {chain entries} $chains {
+  set first [$block findInst [lindex [lsort -integer -index 0 $entries] 0 1]]
+  dict set heads $chain [[$first findITerm SI] getNet]
+}
+
+# With scan_order_by_gate, the chains of one clock share out their flops
+# again, gate by gate along a path through the gates' centres, and each
+# chain keeps its length, so that its parity and its scan ports stay as
+# stitched. Each gate's flops then sit in one chain, or two where a chain
+# ends.
+if {$::scan_order_by_gate} {
+  set domains {}
+  dict for {chain entries} $chains {
+    set first [$block findInst [lindex $entries 0 1]]
+    dict lappend domains [clock_root [[$first findITerm CLK] getNet]] $chain
+  }
+  set shared {}
+  dict for {root members} $domains {
+    set flops_of {}
+    set sizes {}
+    foreach chain [lsort -integer $members] {
+      set entries [lsort -integer -index 0 [dict get $chains $chain]]
+      lappend sizes [llength $entries]
+      foreach entry $entries {
+        set inst [$block findInst [lindex $entry 1]]
+        dict lappend flops_of [gate_above [[$inst findITerm CLK] getNet]] $inst
+      }
+    }
+
+    set centres {}
+    dict for {gate insts} $flops_of {
+      set x_sum 0
+      set y_sum 0
+      foreach inst $insts {
+        lassign [inst_centre $inst] x y
+        incr x_sum $x
+        incr y_sum $y
+      }
+      dict set centres $gate [list [expr {$x_sum / [llength $insts]}] [expr {$y_sum / [llength $insts]}]]
+    }
+
+    # from the westmost gate, each time to the nearest gate left
+    set left [dict keys $centres]
+    set gate [lindex [lsort -integer -index 1 [lmap name $left { list $name [lindex [dict get $centres $name] 0] }]] 0 0]
+    set tour {}
+    while {[llength $left]} {
+      lappend tour $gate
+      set left [lsearch -all -inline -not -exact $left $gate]
+      lassign [dict get $centres $gate] x y
+      set best ""
+      set best_distance 0
+      foreach name $left {
+        lassign [dict get $centres $name] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $name
+          set best_distance $distance
+        }
+      }
+      set gate $best
+    }
+
+    set pool {}
+    foreach gate $tour {
+      lappend pool {*}[dict get $flops_of $gate]
+    }
+    set position 0
+    foreach chain [lsort -integer $members] size $sizes {
+      set link 0
+      foreach inst [lrange $pool $position [expr {$position + $size - 1}]] {
+        dict lappend shared $chain [list $link [$inst getName]]
+        incr link
+      }
+      incr position $size
+    }
+    puts "scan chains [lsort -integer $members] of $root: [llength $tour] clock gates"
+  }
+  set chains $shared
+}
+
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 dict for {chain entries} $chains {
   set flops [lmap entry [lsort -integer -index 0 $entries] { $block findInst [lindex $entry 1] }]
-  set head [[[lindex $flops 0] findITerm SI] getNet]
+  set head [dict get $heads $chain]
   set end [[$block findInst scan_out_driver_$chain] findITerm A]
 
-  # leaves in the order that the chain first reaches them
+  # gates, and leaves under each gate, in the order that the chain first
+  # reaches them
   set leaves {}
   foreach inst $flops {
     dict lappend leaves [[$inst findITerm CLK] getNet] $inst
   }
+  set gates {}
+  foreach leaf [dict keys $leaves] {
+    dict lappend gates [expr {$::scan_order_by_gate ? [gate_above $leaf] : "any"}] $leaf
+  }
+  set grouped {}
+  foreach {gate gate_leaves} $gates {
+    foreach leaf $gate_leaves {
+      lappend grouped $leaf [dict get $leaves $leaf]
+    }
+  }
   set ordered {}
   set last [inst_centre [lindex $flops 0]]
-  foreach {leaf members} $leaves {
+  foreach {leaf members} $grouped {
     set remaining $members
     while {[llength $remaining]} {
       set best -1
@@ -97,7 +244,14 @@ dict for {chain entries} $chains {
   }
   $end disconnect
   $end connect $previous
-  puts "scan chain $chain: [llength $ordered] flops over [dict size $leaves] leaves"
+
+  # a shared-out chain's output buffer follows its last flop
+  if {$::scan_order_by_gate} {
+    set driver [$end getInst]
+    set last_box [[lindex $ordered end] getBBox]
+    $driver setLocation [$last_box xMin] [$last_box yMin]
+  }
+  puts "scan chain $chain: [llength $ordered] flops over [dict size $leaves] leaves under [dict size $gates] clock gates"
 }
 close $report
 drop_dangling $block

@@ -32,8 +32,16 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -max_skew 25
 
+# Nearly every top register sits under a clock gate, so the chains follow
+# the gates. The slice keeps the leaf order alone.
+set scan_order_by_gate 1
 source [file join [file dirname [info script]] .. common scan_reorder.tcl]
 global_connect
+
+# The shared-out chains run from their ports to flops anywhere in the band,
+# so their long scan nets get repeaters here.
+estimate_parasitics -placement
+repair_design
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -62,9 +70,13 @@ for {set step 0} {$step < 6} {incr step} {
 repair_timing -setup -setup_margin 10
 detailed_placement
 
-# hold buffers may be RVT
+# Hold buffers may be RVT. With a 10 ps margin here, the paths through this
+# stage's buffers kept a median slack of 24 to 38 ps at FF in sign-off's
+# timing of the routed top (run 21). This stage therefore mends only what
+# misses on placement parasitics, and the route stage, which repairs on the
+# router's wires and then on sign-off's extraction, keeps the margin.
 unset_dont_use {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement
 
