@@ -579,7 +579,14 @@ TT, with only the hand-off netlist, the kit's cell Liberty, the SRAM Liberty
 ``source`` is an error. The check fails on any error or warning from the
 netlist on, on an unconstrained endpoint, and on a worst setup or hold slack
 more than 1 ps from sign-off's at that corner and mode for the same final
-DEF. Sign-off's figures come from ``signoff run --only slack`` runs of both
+DEF. Two warnings of the timer are accepted only where a written exception
+explains each listed object. The reset inputs ``rst_n`` and ``cfg_rst_n``
+have no input delay, because ``set_max_delay`` bounds them. In functional
+mode the 48 endpoints that only the scan inputs reach (the first flop of
+each top chain and the slices' ``scan_in`` pins) are unconstrained, because
+``set_false_path -from`` cuts the scan inputs. The check traces every
+unconstrained endpoint back to its start points and accepts it only when all
+of them are ports that such a false path names. Sign-off's figures come from ``signoff run --only slack`` runs of both
 levels, or from the whole sign-off run when ``make signoff`` calls it. It
 also compares the area of every Liberty view with the LEF's ``SIZE``. The
 kit's clock gates give their clock arc the condition ``ENA + !ENA SE``,

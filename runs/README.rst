@@ -243,6 +243,39 @@ extracted slack from the sign-off command.
      - -
      - -
      - r19
+   * - 20
+     - 73d77ec
+     - slice and top
+     - hand-off views (layouts of run 18)
+     - +42.7 (top, sign-off)
+     - 0
+     - +10.8 (top, FF, hand-off SDC)
+     - -
+     - -
+     - -
+     - r20
+   * - 21
+     - 8bc603a
+     - top
+     - analysis of run 18's layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,337 hold buffers of 137,243 cells
+     - r21
+   * - 22
+     - trial on 73d77ec
+     - top
+     - route stage
+     - +54.6 (route stage, sign-off's extraction)
+     - 0
+     - +11.9
+     - -
+     - 0
+     - 24,188.6 um2 cells, 15,622 hold buffers
+     - r22
 
 Records:
 
@@ -265,3 +298,6 @@ Records:
 * r17_top_tree_and_hold.rst: the top's tree skew limit, hold on sign-off's extraction and the full sign-off run
 * r18_release.rst: release 1.0, its sign-off from a clean clone and the views built
 * r19_sweeper_rate.rst: the sweeper's rate in a saturated slice and the last top mutant
+* r20_handoff_views.rst: plain hand-off SDC, footprint area in the Liberty views and the check that reads them
+* r21_top_hold_diagnosis.rst: where the release top's hold buffers and power go
+* r22_gate_groups.rst: a gate copy for each 32-bit group and chains walked gate by gate (trial)
