@@ -276,6 +276,39 @@ extracted slack from the sign-off command.
      - 0
      - 24,188.6 um2 cells, 15,622 hold buffers
      - r22
+   * - 23
+     - trial on 73d77ec
+     - top
+     - ECO and fill; sign-off slack only
+     - +44.8 (sign-off)
+     - 0
+     - +11.6 (FF, sign-off)
+     - -
+     - 0
+     - 24,009.0 um2 cells, 12,593 hold buffers
+     - r23
+   * - 24
+     - trial on 73d77ec
+     - top
+     - route stage, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15,141 hold buffers inserted
+     - r24
+   * - 25
+     - f045422
+     - top
+     - ECO and fill; sign-off slack, electrical, power
+     - +58.0 (sign-off)
+     - 0
+     - +12.0 (FF, sign-off)
+     - -
+     - 0
+     - 23,554.5 um2 cells, 9,685 hold buffers
+     - r25
 
 Records:
 
@@ -301,3 +334,6 @@ Records:
 * r20_handoff_views.rst: plain hand-off SDC, footprint area in the Liberty views and the check that reads them
 * r21_top_hold_diagnosis.rst: where the release top's hold buffers and power go
 * r22_gate_groups.rst: a gate copy for each 32-bit group and chains walked gate by gate (trial)
+* r23_chains_by_gate.rst: chains shared out by clock gate and tree-stage hold repair without margin (trial)
+* r24_route_stage_hold_only.rst: hold repaired at the route stage only (failed trial)
+* r25_gate_groups_64.rst: gate copies for 64-bit groups, the layout at f045422
