@@ -7,7 +7,8 @@ longer than the 40 s that sign-off asks for. This run takes groups of up to
 keeps run 23's tree stage. It was built with the RTL and flow as committed
 at f045422, from a copy of the release build with ``make nat_top-final
 THREADS=8``, so only the top was built again and the slice is the released
-one.
+one. A clean clone of cd54830, built by CI's checks with an empty
+``build/``, wrote the same final DEFs (top md5 40f47fcc, slice 9f25611b).
 
 .. image:: images/nat_top_routed_r25.png
    :width: 720
