@@ -26,6 +26,54 @@ foreach inst [$block getInsts] {
   }
 }
 set touched {}
+# Each input pin that slews over 300 ps on sign-off's extraction of the
+# routed top, 20 ps under sign-off's 320 ps limit as in the route stage's
+# repair, gets a repeater halfway along the wire from its driver. The route
+# stage's repair sees only the router's own wire estimate (run 25: one pin at
+# 349 ps behind a BUFx8 with 144 um of wire to a single load).
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/route.spef
+}
+set slow_pins {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    error "no slew at [get_full_name $pin]: '$slew'"
+  }
+  if {$slew > 300.0} {
+    lappend slow_pins $pin
+  }
+}
+foreach pin $slow_pins {
+  set name [get_full_name $pin]
+  if {[get_property $pin is_clock]} {
+    error "clock pin $name slews [get_property $pin slew_max] ps; the tree must be mended, not repeated"
+  }
+  set load [sta::sta_to_db_pin $pin]
+  set net [$load getNet]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend driver $iterm
+    }
+  }
+  if {[llength $driver] != 1} {
+    error "$name: [llength $driver] drivers on [$net getName]"
+  }
+  lassign [$load getAvgXY] ok load_x load_y
+  lassign [[lindex $driver 0] getAvgXY] ok driver_x driver_y
+  puts [format "slew repeater: %s %.1f ps, driver %s, %.1f um" $name [get_property $pin slew_max] \
+    [[[lindex $driver 0] getInst] getName] [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double([$block getDbUnitsPerMicron])}]]
+  lappend touched $net
+  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pin -buffer_name eco_slew -net_name eco_slew]
+  $buffer setLocation [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]
+  lappend touched [[$buffer findITerm Y] getNet]
+}
+puts "slew repeaters: [llength $slow_pins]"
+
 set pins [open $::env(RESULTS_DIR)/eco_hold_pins.txt]
 while {[gets $pins name] >= 0} {
   if {[string match "#*" $name]} {
