@@ -234,6 +234,10 @@ flat_timing = SLICE_SIGNOFF=$(1) TOP_SIGNOFF=$(2) CORNERS="$(3)" SDC_FILES="$(4)
   $(foreach corner,SS FF,LIB_FILES_$(corner)="$(call corner_libs,$(corner)) $(MACRO_LIBS)") \
   $(PNR) scripts/flat_timing.tcl
 
+# the cells of a routed level's clock networks, above or below the clock
+# gates: $(1) database, $(2) output table
+clock_levels = CLOCK_PORTS="clk cfg_clk" DB=$(1) OUT=$(2) $(PNR) scripts/clock_levels.tcl
+
 # static drop of the top grid with each slice's power spread over its supply
 # pins: $(1) the slice's and $(2) the top's sign-off folders, $(3) bump list,
 # $(4) output folder
