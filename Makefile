@@ -14,7 +14,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: all check bench bench-slice bench-top coverage early early-slice early-top \
   floorplan-check floorplan-slice floorplan-top floorplan-broken pictures model signoff signoff-slice signoff-top \
-  gate-broken bump-sources macro-power ir-maps handoff handoff-broken
+  gate-broken bump-sources macro-power power-groups ir-maps handoff handoff-broken
 
 all: nat_top-final
 
@@ -126,7 +126,7 @@ model:
 # scripts one after the other (the IR maps read the grid estimate's output);
 # outside CI. With make -j2 the top's layout is built during the slice's run.
 signoff: signoff-slice signoff-top
-	$(MAKE) -j1 levels levels-grid-ir-broken macro-power ir-maps scan-shift reset-x handoff-broken HANDOFF_SIGNOFF=$(SIGNOFF_OUT)
+	$(MAKE) -j1 levels levels-grid-ir-broken macro-power power-groups ir-maps scan-shift reset-x handoff-broken HANDOFF_SIGNOFF=$(SIGNOFF_OUT)
 
 signoff-slice: nat_slice-final nat_slice-abstract
 	$(SIGNOFF) run signoff/nat_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -204,6 +204,15 @@ levels-broken:
 macro-power:
 	python3 scripts/macro_power.py $(SIGNOFF_OUT)/nat_slice/power/instances.tsv
 	! python3 scripts/macro_power.py tests/cases/macro_power_low.tsv > $(BUILD_DIR)/macro_power_low.log
+
+# after a sign-off run: the top's own power by group, with the clock buffers
+# split at the clock gates (those above switch every cycle)
+power-groups: $(BUILD_DIR)/nat_top/final.odb
+	$(call clock_levels,$<,$(BUILD_DIR)/nat_top/clock_levels.tsv) > $(BUILD_DIR)/nat_top/clock_levels.log 2>&1
+	python3 scripts/power_groups.py $(SIGNED_TOP)/power/instances.tsv $(BUILD_DIR)/nat_top/clock_levels.tsv > $(BUILD_DIR)/nat_top/power_groups.txt
+	cat $(BUILD_DIR)/nat_top/power_groups.txt
+	! python3 scripts/power_groups.py tests/cases/power_groups_unread.tsv $(BUILD_DIR)/nat_top/clock_levels.tsv > $(BUILD_DIR)/power_groups_unread.log
+	grep -q "FAIL power groups: .*unread row" $(BUILD_DIR)/power_groups_unread.log
 
 # captions name the commit whose layouts the sign-off folders judged
 IR_RUN ?= layout of $(shell git rev-parse --short HEAD)
