@@ -1,0 +1,75 @@
+# Capacitance that each part of the top's clock network drives, from a
+# database after the tree stage with placement parasitics (clock wires on
+# M5): the nets of the buffers above the gates by their loads (gates,
+# registers, buffers, slices), those of the buffers below the gates, and the
+# gates' own outputs. DB the database, LEVELS the table of
+# scripts/clock_levels.tcl for it, LIB_FILES the slow corner's libraries,
+# SDC_FILE the constraints. Diagnosis of runs 26 to 28; no make target.
+read_db $::env(DB)
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+set sums [dict create]
+proc add {key cap} {
+  global sums
+  dict incr sums "$key nets" 1
+  if {![dict exists $sums "$key fF"]} {
+    dict set sums "$key fF" 0.0
+  }
+  dict set sums "$key fF" [expr {[dict get $sums "$key fF"] + $cap}]
+}
+set levels [open $::env(LEVELS)]
+while {[gets $levels line] >= 0} {
+  lassign [split $line \t] name kind level depth master
+  if {$kind eq "sink"} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  set net [[$inst findITerm [expr {$kind eq "gate" ? "GCLK" : "Y"}]] getNet]
+  set cap [get_property [get_nets [$net getName]] capacitance]
+  if {$kind eq "gate"} {
+    add "gate outputs" $cap
+    continue
+  }
+  if {$level eq "below"} {
+    add "buffers below the gates" $cap
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {[string match "ICG*" $cell]} {
+      lappend loads gates
+    } elseif {[string match "nat_slice*" $cell]} {
+      lappend loads slices
+    } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+      lappend loads buffers
+    } else {
+      lappend loads registers
+    }
+  }
+  foreach kind {gates registers slices buffers} {
+    if {$kind in $loads} {
+      add "buffers above the gates, driving $kind" $cap
+      break
+    }
+  }
+}
+close $levels
+foreach key [lsort [dict keys $sums "* nets"]] {
+  set part [string range $key 0 end-5]
+  puts [format "%-48s %5d nets %9.1f fF" $part [dict get $sums $key] [dict get $sums "$part fF"]]
+}
