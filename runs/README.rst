@@ -309,6 +309,61 @@ extracted slack from the sign-off command.
      - 0
      - 23,554.5 um2 cells, 9,685 hold buffers
      - r25
+   * - 26
+     - 141fdd2
+     - top
+     - ECO (slew repeaters) and fill; sign-off slack, electrical, power
+     - +58.0 (sign-off)
+     - 0
+     - +12.0 (FF, sign-off)
+     - -
+     - 0
+     - 9,685 hold buffers, 6 slew repeaters, 43.21 mW own power
+     - r26
+   * - 26b
+     - trial on 141fdd2, 128-bit groups
+     - top
+     - ECO and fill; sign-off slack, electrical, power
+     - +38.5 (sign-off)
+     - 0
+     - +11.9 (FF, sign-off)
+     - -
+     - 0
+     - 10,618 hold buffers, 42.65 mW own power
+     - r26
+   * - 26c
+     - trial on 141fdd2, 256-bit groups
+     - top
+     - route stage, stopped at global route
+     - -77.3 (global route)
+     - -14,410.6
+     - -
+     - -
+     - -
+     - 190 gate copies
+     - r26
+   * - 26d
+     - trial on 141fdd2, smaller tree buffers
+     - top
+     - tree stage, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7,579 clock buffers, latency 810 to 1,005 ps
+     - r26
+   * - 26e
+     - trial on 141fdd2, gate copies together
+     - top
+     - tree stage, stopped
+     - +4.7 (tree stage)
+     - -
+     - +4.6 (tree stage)
+     - -
+     - -
+     - 5,820 clock buffers
+     - r26
 
 Records:
 
@@ -337,3 +392,4 @@ Records:
 * r23_chains_by_gate.rst: chains shared out by clock gate and tree-stage hold repair without margin (trial)
 * r24_route_stage_hold_only.rst: hold repaired at the route stage only (failed trial)
 * r25_gate_groups_64.rst: gate copies for 64-bit groups, the layout at f045422
+* r26_top_power_attempts.rst: the slew repeaters of the ECO stage, the cause of the top's extra power and five attempts at it
