@@ -364,6 +364,17 @@ extracted slack from the sign-off command.
      - -
      - 5,820 clock buffers
      - r26
+   * - 27
+     - abc5ac8
+     - both
+     - whole sign-off with the release bars, stopped in the top's DRC, LVS and routing checks
+     - +58.0 (top, sign-off)
+     - 0
+     - +12.0 (top, FF, sign-off)
+     - -
+     - 0
+     - 23,555.4 um2 top cells, 9,685 hold buffers, 417 mW in all
+     - r27
 
 Records:
 
@@ -393,3 +404,4 @@ Records:
 * r24_route_stage_hold_only.rst: hold repaired at the route stage only (failed trial)
 * r25_gate_groups_64.rst: gate copies for 64-bit groups, the layout at f045422
 * r26_top_power_attempts.rst: the slew repeaters of the ECO stage, the cause of the top's extra power and five attempts at it
+* r27_release_1_1_stopped.rst: the release 1.1 candidate's sign-off, stopped, and why release 1.0 stays the release
