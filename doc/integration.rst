@@ -336,8 +336,9 @@ Supplies and bumps
 
 VDD is 0.7 V nominal. The block is timed at 0.63 V (SS, 100 C), 0.70 V (TT,
 25 C) and 0.77 V (FF, 0 C). Its supply pins are the M9 straps of the top
-mesh, 1.6 um wide and running the full height. VSS and VDD alternate every
-2.6 um, starting with VSS at x 2.36 um. The mesh is fed only by bumps over the
+mesh, 2 um wide and running the full height. VSS and VDD alternate every
+3.125 um, starting with VSS at x 3.089 um and VDD at x 6.214 um, so each
+net repeats every 6.25 um. The mesh is fed only by bumps over the
 block and needs no connection at its edges.
 
 .. list-table::
