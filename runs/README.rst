@@ -375,6 +375,17 @@ extracted slack from the sign-off command.
      - 0
      - 23,555.4 um2 top cells, 9,685 hold buffers, 417 mW in all
      - r27
+   * - 28
+     - 141fdd2's layout
+     - top
+     - sign-off's layout checks and --record, no release bars
+     - +58.0 (sign-off)
+     - 0
+     - +12.0 (FF, sign-off)
+     - -
+     - 0
+     - 23,555.4 um2 cells, 416.9 mW in all
+     - r28
 
 Records:
 
@@ -405,3 +416,4 @@ Records:
 * r25_gate_groups_64.rst: gate copies for 64-bit groups, the layout at f045422
 * r26_top_power_attempts.rst: the slew repeaters of the ECO stage, the cause of the top's extra power and five attempts at it
 * r27_release_1_1_stopped.rst: the release 1.1 candidate's sign-off, stopped, and why release 1.0 stays the release
+* r28_candidate_checks.rst: the candidate's DRC, LVS, routing and other layout checks, its recorded figures and the drop at clock buffers
