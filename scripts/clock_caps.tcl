@@ -17,13 +17,10 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 set sums [dict create]
-proc add {key cap} {
+proc add {part cap} {
   global sums
-  dict incr sums "$key nets" 1
-  if {![dict exists $sums "$key fF"]} {
-    dict set sums "$key fF" 0.0
-  }
-  dict set sums "$key fF" [expr {[dict get $sums "$key fF"] + $cap}]
+  lassign [expr {[dict exists $sums $part] ? [dict get $sums $part] : {0 0.0}}] nets total
+  dict set sums $part [list [incr nets] [expr {$total + $cap}]]
 }
 set levels [open $::env(LEVELS)]
 while {[gets $levels line] >= 0} {
@@ -69,7 +66,7 @@ while {[gets $levels line] >= 0} {
   }
 }
 close $levels
-foreach key [lsort [dict keys $sums "* nets"]] {
-  set part [string range $key 0 end-5]
-  puts [format "%-48s %5d nets %9.1f fF" $part [dict get $sums $key] [dict get $sums "$part fF"]]
+foreach part [lsort [dict keys $sums]] {
+  lassign [dict get $sums $part] nets total
+  puts [format "%-48s %5d nets %9.1f fF" $part $nets $total]
 }
