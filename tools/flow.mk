@@ -106,12 +106,12 @@ $(BUILD_DIR)/$(1)/pins.odb: $$(call stamps,$(FLOW_$(1))/pins.tcl flow/common/sli
 	@echo "$$@"
 	@$(run_env) $(PNR) $(FLOW_$(1))/pins.tcl > $$(@D)/pins.log 2>&1 || (tail -20 $$(@D)/pins.log; false)
 
-$(BUILD_DIR)/$(1)/placed.odb $(BUILD_DIR)/$(1)/placed.def &: $$(call stamps,$(HOOKS) $(FLOW_$(1))/place.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(SDC_$(1)) $(LIBS_$(1)) $(BUILD_DIR)/$(1)/pins.odb)
+$(BUILD_DIR)/$(1)/placed.odb $(BUILD_DIR)/$(1)/placed.def &: $$(call stamps,$(HOOKS) $(FLOW_$(1))/place.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/clock_walk.tcl flow/common/cell_kinds.txt $(SDC_$(1)) $(LIBS_$(1)) $(BUILD_DIR)/$(1)/pins.odb)
 	@echo "$$@"
 	@$(run_env) LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" \
 	  $(PNR) $(FLOW_$(1))/place.tcl > $$(@D)/place.log 2>&1 || (tail -20 $$(@D)/place.log; false)
 
-$(BUILD_DIR)/$(1)/cts.odb: $$(call stamps,$(HOOKS) $(FLOW_$(1))/cts.tcl flow/common/scan_reorder.tcl $(SDC_$(1)) $(LIBS_$(1)) $(FAST_LIBS_$(1)) $(BUILD_DIR)/$(1)/placed.odb)
+$(BUILD_DIR)/$(1)/cts.odb: $$(call stamps,$(HOOKS) $(FLOW_$(1))/cts.tcl flow/common/scan_reorder.tcl flow/common/clock_walk.tcl flow/common/cell_kinds.txt $(SDC_$(1)) $(LIBS_$(1)) $(FAST_LIBS_$(1)) $(BUILD_DIR)/$(1)/placed.odb)
 	@echo "$$@"
 	@$(run_env) $(LAYERS_$(1)) SLOW_LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" FAST_LIB_FILES="$$(call corner_libs,FF) $(FAST_LIBS_$(1))" \
 	  $(PNR) $(FLOW_$(1))/cts.tcl > $$(@D)/cts.log 2>&1 || (tail -20 $$(@D)/cts.log; false)
