@@ -5,6 +5,7 @@
 # gates' own outputs. DB the database, LEVELS the table of
 # scripts/clock_levels.tcl for it, LIB_FILES the slow corner's libraries,
 # SDC_FILE the constraints. Diagnosis of runs 26 to 28; no make target.
+source [file join [file dirname [info script]] .. flow common clock_walk.tcl]
 read_db $::env(DB)
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
@@ -47,15 +48,11 @@ while {[gets $levels line] >= 0} {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    set cell [[[$iterm getInst] getMaster] getName]
-    if {[string match "ICG*" $cell]} {
-      lappend loads gates
-    } elseif {[string match "nat_slice*" $cell]} {
-      lappend loads slices
-    } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
-      lappend loads buffers
-    } else {
-      lappend loads registers
+    switch [cell_kind [[[$iterm getInst] getMaster] getName]] {
+      gate { lappend loads gates }
+      slice { lappend loads slices }
+      buffer { lappend loads buffers }
+      default { lappend loads registers }
     }
   }
   foreach kind {gates registers slices buffers} {

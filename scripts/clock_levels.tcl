@@ -3,6 +3,7 @@
 # gate only when the gate's enable is on. Reads the database in DB and
 # writes one row a cell to OUT: name, kind (buffer, gate, sink), level
 # (above, below), depth from the port, cell.
+source [file join [file dirname [info script]] .. flow common clock_walk.tcl]
 read_db $::env(DB)
 set block [ord::get_db_block]
 set out [open $::env(OUT) w]
@@ -20,13 +21,14 @@ proc walk {net level depth} {
     }
     set seen($name) 1
     set master [[$inst getMaster] getName]
-    if {[string match "ICG*" $master]} {
+    set kind [cell_kind $master]
+    if {$kind eq "gate"} {
       puts $out "$name\tgate\t$level\t$depth\t$master"
       set gated [[$inst findITerm GCLK] getNet]
       if {$gated ne "NULL"} {
         walk $gated below [expr {$depth + 1}]
       }
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {$kind eq "buffer"} {
       puts $out "$name\tbuffer\t$level\t$depth\t$master"
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

@@ -4,13 +4,14 @@ netlist, the Liberty of the cells and macros, and the hand-off SPEF, and hold
 its worst slack to sign-off's. Also hold each Liberty area to its LEF."""
 import argparse
 import concurrent.futures
-import hashlib
 import json
 import os
 import pathlib
 import re
 import subprocess
 import sys
+
+from checksum import file_checksum
 
 parser = argparse.ArgumentParser()
 parser.add_argument("handoff", type=pathlib.Path, help="hand-off folder with one folder for each level")
@@ -36,14 +37,6 @@ sdc_override = dict(item.split("=", 1) for item in args.sdc)
 def fail(message):
     failures.append(message)
     print(f"FAIL {message}")
-
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 # Liberty area against the LEF footprint
@@ -76,7 +69,7 @@ for level in args.levels:
     data = json.loads(report.read_text())
     def_name = f"build/{level}/final.def"
     layout = args.build / level / "final.def"
-    if data.get("inputs", {}).get(def_name) != (sha256(layout) if layout.is_file() else None):
+    if data.get("inputs", {}).get(def_name) != (file_checksum(layout, "sha256") if layout.is_file() else None):
         fail(f"slack/{level}: {report} judged another layout than {layout}")
         continue
     expected[level] = data["figures"]

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Write the manifest of the hand-off folder, one line for every view of every level."""
 import argparse
-import hashlib
 import pathlib
 import sys
+
+from checksum import file_checksum
 
 parser = argparse.ArgumentParser()
 parser.add_argument("handoff", type=pathlib.Path, help="hand-off folder with one folder for each level")
@@ -14,14 +15,6 @@ parser.add_argument("--database", default="final.odb", help="database name in ea
 parser.add_argument("--stamps", type=pathlib.Path, help="the flow's checksum folder, to test that LEF and Liberty follow the database")
 parser.add_argument("--out", type=pathlib.Path, help="manifest to write, by default MANIFEST.tsv in the hand-off folder")
 args = parser.parse_args()
-
-
-def md5(path):
-    digest = hashlib.md5()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def expected(level):
@@ -48,7 +41,7 @@ for level in args.levels:
     if not database.is_file() or database.stat().st_size == 0:
         failures.append(f"{level}: database {database} is missing or empty")
         continue
-    database_md5 = md5(database)
+    database_md5 = file_checksum(database, "md5")
 
     # The flow rewrites a checksum only when the content changes, and rebuilds
     # the abstract views whenever the checksum is newer, so a view older than
@@ -71,8 +64,8 @@ for level in args.levels:
             failures.append(f"{level}: {kind} view {path} is empty")
             continue
         origin = args.build / level / built
-        checksum = md5(path)
-        if not origin.is_file() or md5(origin) != checksum:
+        checksum = file_checksum(path, "md5")
+        if not origin.is_file() or file_checksum(origin, "md5") != checksum:
             failures.append(f"{level}: {path} is not a copy of {origin}")
         elif stamp and kind in ("LEF", "Liberty", "SDC") and origin.stat().st_mtime < stamp.stat().st_mtime:
             failures.append(f"{level}: {origin} is older than {database}")

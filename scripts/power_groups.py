@@ -7,15 +7,19 @@ CLOCK_LEVELS.tsv is what scripts/clock_levels.tcl writes from the same
 layout. Clock buffers are split into those above every clock gate (they
 switch every cycle) and those below a gate. Prints one row a group (cells,
 internal, switching, leakage and total power in mW) and the top's own total,
-the slices left out. Exits 1 on a row it cannot read, on a clock buffer of
-the levels file that the power table lacks, or on an empty table.
+the slices left out. Cells are sorted by the name prefixes of
+flow/common/cell_kinds.txt, which the clock scripts read too. Exits 1 on a
+row it cannot read, on a clock buffer of the levels file that the power
+table lacks, on an empty table, or when the prefix list is missing.
 """
 import csv
+import pathlib
 import sys
 
 FIELDS = ('internal_w', 'switching_w', 'leakage_w', 'total_w')
 REPAIR = ('rebuffer', 'load_slew', 'input', 'output', 'max_length', 'split', 'wire',
           'scan_out_driver', 'eco_slew')
+KINDS = pathlib.Path(__file__).resolve().parent.parent / 'flow' / 'common' / 'cell_kinds.txt'
 
 
 def fail(message):
@@ -27,22 +31,31 @@ def plain(name):
     return name.replace('\\', '')
 
 
-def group(name, cell, levels):
-    if cell.startswith('nat_slice'):
+def read_kinds():
+    try:
+        with open(KINDS) as stream:
+            return [(fields[0], tuple(fields[1:])) for fields in map(str.split, stream) if fields]
+    except OSError as error:
+        fail(str(error))
+
+
+def group(name, cell, levels, kinds):
+    kind = next((kind for kind, prefixes in kinds if cell.startswith(prefixes)), 'other')
+    if kind == 'slice':
         return None
     if name in levels and levels[name][0] == 'buffer':
         return f'clock buffers {levels[name][1]} the gates'
-    if cell.startswith('ICG'):
+    if kind == 'gate':
         return 'clock gates'
-    if cell.startswith(('SDFH', 'DFF', 'DHL', 'DLL')):
+    if kind == 'register':
         return 'registers'
-    if cell.startswith(('FILLER', 'DECAP', 'TAPCELL')):
+    if kind == 'fill':
         return 'fill and taps'
     if name.startswith(('hold', 'eco_hold')):
         return 'hold buffers'
     if name.startswith(REPAIR):
         return 'repair buffers (setup, slew, ports, scan)'
-    if cell.startswith(('BUF', 'INV', 'HB')):
+    if kind == 'buffer':
         return 'buffers and inverters from synthesis'
     return 'other logic'
 
@@ -50,6 +63,7 @@ def group(name, cell, levels):
 def main():
     if len(sys.argv) != 3:
         fail('usage: power_groups.py INSTANCES.tsv CLOCK_LEVELS.tsv')
+    kinds = read_kinds()
     levels = {}
     try:
         with open(sys.argv[2]) as stream:
@@ -75,7 +89,7 @@ def main():
                     fail(f'{sys.argv[1]}:{number}: unread row')
                 name = plain(row['instance'])
                 seen.add(name)
-                key = group(name, row['cell'], levels)
+                key = group(name, row['cell'], levels, kinds)
                 if key is None:
                     continue
                 entry = groups.setdefault(key, [0, 0.0, 0.0, 0.0, 0.0])

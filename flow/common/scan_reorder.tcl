@@ -8,6 +8,7 @@
 if {![info exists ::scan_order_by_gate]} {
   set ::scan_order_by_gate 0
 }
+source [file join [file dirname [info script]] clock_walk.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -26,61 +27,13 @@ proc driven_net {inst} {
   return $net
 }
 
-# the clock gate above a leaf net, or the clock port for an ungated one
-proc gate_above {net} {
-  global gate_of_net
-  if {[info exists gate_of_net($net)]} {
-    return $gate_of_net($net)
-  }
-  set found ""
-  foreach pin [$net getITerms] {
-    if {![$pin isOutputSignal]} continue
-    set inst [$pin getInst]
-    if {[string match "ICG*" [[$inst getMaster] getName]]} {
-      set found [$inst getName]
-    } else {
-      set input [$inst findITerm A]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        set found [gate_above [$input getNet]]
-      }
-    }
-  }
-  if {$found eq ""} {
-    set found "port"
-  }
-  set gate_of_net($net) $found
-  return $found
-}
-
-# the clock port at the root of a clock net
-proc clock_root {net} {
-  while {![llength [$net getBTerms]]} {
-    set next ""
-    foreach pin [$net getITerms] {
-      if {![$pin isOutputSignal]} continue
-      foreach name {CLK A} {
-        set input [[$pin getInst] findITerm $name]
-        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-          set next [$input getNet]
-          break
-        }
-      }
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set net $next
-  }
-  [lindex [$net getBTerms] 0] getName
-}
-
 # buffers left driving nothing
 proc drop_dangling {block} {
   set dropped 1
   while {$dropped} {
     set dropped 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      if {[cell_kind [[$inst getMaster] getName]] ne "buffer"} continue
       set out [$inst findITerm Y]
       set net [$out getNet]
       if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
@@ -119,7 +72,7 @@ if {$::scan_order_by_gate} {
   set domains {}
   dict for {chain entries} $chains {
     set first [$block findInst [lindex $entries 0 1]]
-    dict lappend domains [clock_root [[$first findITerm CLK] getNet]] $chain
+    dict lappend domains [clock_source [[$first findITerm CLK] getNet]] $chain
   }
   set shared {}
   dict for {root members} $domains {
@@ -130,7 +83,7 @@ if {$::scan_order_by_gate} {
       lappend sizes [llength $entries]
       foreach entry $entries {
         set inst [$block findInst [lindex $entry 1]]
-        dict lappend flops_of [gate_above [[$inst findITerm CLK] getNet]] $inst
+        dict lappend flops_of [clock_source [[$inst findITerm CLK] getNet] gate] $inst
       }
     }
 
@@ -199,7 +152,7 @@ dict for {chain entries} $chains {
   }
   set gates {}
   foreach leaf [dict keys $leaves] {
-    dict lappend gates [expr {$::scan_order_by_gate ? [gate_above $leaf] : "any"}] $leaf
+    dict lappend gates [expr {$::scan_order_by_gate ? [clock_source $leaf gate] : "any"}] $leaf
   }
   set grouped {}
   foreach {gate gate_leaves} $gates {

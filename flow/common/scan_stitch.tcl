@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] clock_walk.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -47,30 +48,6 @@ proc drop_unloaded {net} {
   odb::dbNet_destroy $net
 }
 
-# the clock port behind a flop, through clock gates and buffers
-proc clock_port {net} {
-  while {![llength [$net getBTerms]]} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-        foreach pin {CLK A} {
-          set input [$inst findITerm $pin]
-          if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-            set next [$input getNet]
-            break
-          }
-        }
-      }
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set net $next
-  }
-  [lindex [$net getBTerms] 0] getName
-}
-
 # a chain for each scan input that drives nothing yet
 set chains {}
 foreach bterm [$block getBTerms] {
@@ -90,7 +67,7 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
     set clock [[$inst findITerm CLK] getNet]
     if {![dict exists $ports $clock]} {
-      dict set ports $clock [clock_port $clock]
+      dict set ports $clock [clock_source $clock]
     }
     dict lappend groups [dict get $ports $clock] [list [lindex [centre $inst] 0] $inst]
   }
