@@ -116,7 +116,7 @@ $(BUILD_DIR)/$(1)/cts.odb: $$(call stamps,$(HOOKS) $(FLOW_$(1))/cts.tcl flow/com
 	@$(run_env) $(LAYERS_$(1)) SLOW_LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" FAST_LIB_FILES="$$(call corner_libs,FF) $(FAST_LIBS_$(1))" \
 	  $(PNR) $(FLOW_$(1))/cts.tcl > $$(@D)/cts.log 2>&1 || (tail -20 $$(@D)/cts.log; false)
 
-$(BUILD_DIR)/$(1)/route.odb: $$(call stamps,$(HOOKS) flow/common/route.tcl flow/common/signoff_extraction.tcl $(BUILD_DIR)/$(1)/cts.odb)
+$(BUILD_DIR)/$(1)/route.odb: $$(call stamps,$(HOOKS) flow/common/route.tcl flow/common/signoff_extraction.tcl flow/common/power_recovery.tcl flow/common/clock_walk.tcl flow/common/cell_kinds.txt $(BUILD_DIR)/$(1)/cts.odb)
 	@echo "$$@"
 	@$(run_env) $(LAYERS_$(1)) SLOW_LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" FAST_LIB_FILES="$$(call corner_libs,FF) $(FAST_LIBS_$(1))" \
 	  SIGNOFF_HOLD=$(SIGNOFF_HOLD_$(1)) $(PNR) flow/common/route.tcl > $$(@D)/route.log 2>&1 || (tail -20 $$(@D)/route.log; false)
