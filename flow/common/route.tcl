@@ -69,12 +69,29 @@ if {[info exists ::env(SIGNOFF_HOLD)] && $::env(SIGNOFF_HOLD)} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+
+  # power recovery on the same extraction, and hold buffers that the slower
+  # cells no longer need
+  source flow/common/power_recovery.tcl
+  set recovery_setup_margin 45
+  set recovery_hold_margin $hold_margin
+  set recovery_max_slew 250
+  recover_power
+  set unbuffered [remove_spare_hold_buffers]
+
   repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
   set touched {}
+  foreach name $unbuffered {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
   set kept {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    # a threshold swap keeps the footprint and pins
+    if {[dict exists $masters $name] && [regsub {_ASAP7_75t_[A-Z]+$} [dict get $masters $name] {}] eq [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend kept $inst
