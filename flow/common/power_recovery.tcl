@@ -7,6 +7,7 @@
 #   recovery_hold_margin   hold slack that the cell's pins keep, unless
 #                          they were already under it
 #   recovery_max_slew      slew at the cell's loads after the change
+#   recovery_resize        0 keeps each cell's size and swaps thresholds only
 #
 # Clock buffers, clock gates, hold buffers, macros and dont_touch cells stay.
 # Returns the names of the changed cells.
@@ -105,6 +106,7 @@ proc recover_power {} {
       set cell_rank [recovery_threshold_rank $cell_name]
       if {$cell_rank > $rank || $cell_area > $area} continue
       if {$cell_rank == $rank && $cell_area == $area} continue
+      if {!$::recovery_resize && [regsub {_ASAP7_75t_[A-Z]+$} $cell_name {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} continue
       lappend choices [list $cell_area $cell_rank $cell_name]
     }
     if {[llength $choices] == 0} continue

@@ -76,6 +76,10 @@ if {[info exists ::env(SIGNOFF_HOLD)] && $::env(SIGNOFF_HOLD)} {
   set recovery_setup_margin 45
   set recovery_hold_margin $hold_margin
   set recovery_max_slew 250
+  # Resized cells' nets, routed again around the global route's overflow,
+  # came out longer and lost up to 117 ps of setup (run 30), so cells keep
+  # their sizes here. A threshold swap keeps the footprint and pins.
+  set recovery_resize 0
   recover_power
   set unbuffered [remove_spare_hold_buffers]
 
