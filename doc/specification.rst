@@ -681,25 +681,25 @@ clock pins (tapped ahead of the register tree) and a few buffers provide.
 Power recovery
 ~~~~~~~~~~~~~~
 
-Once the top is routed, its ECO stage gives setup slack beyond 45 ps at SS
-back for power, on the route stage's extraction of the layout. Every
-register, buffer and logic cell off the clock network takes the smallest
-equivalent cell, at the lowest-leakage threshold allowed, that keeps 45 ps
-of setup slack on its own pins, its drivers' outputs, its loads and their
-outputs. It must also keep hold slack of 10 ps where it had that much, and
-slew under 250 ps at its loads. Changes that together still leave a path
-under 45 ps are undone on and beside that path. The 45 ps is release 1.0's
-sign-off setup slack of 42.7 ps, plus the 0.5 ps by which the route
-stage's timing on this extraction can read better than sign-off's, rounded
-up for the nets that are routed again. The 250 ps slew keeps 70 ps under
-the 320 ps limit, because the resized cells' nets are routed again after
-the change.
+Once the top is routed, its route stage gives setup slack beyond 45 ps at
+SS back for power, on sign-off's extraction of the layout. Every register,
+buffer and logic cell off the clock network takes the lowest-leakage
+threshold allowed for its size (LVT, or RVT for BUFx2 to BUFx4) that keeps
+45 ps of setup slack on its own pins, its drivers' outputs, its loads and
+their outputs. It must also keep hold slack of 10 ps where it had that
+much, and slew under 250 ps at its loads. Changes that together still
+leave a path under 45 ps are undone on and beside that path. The 45 ps is
+release 1.0's sign-off setup slack of 42.7 ps, plus the 0.5 ps by which
+the route stage's timing on this extraction can read better than
+sign-off's, rounded up for the nets that are routed again. Cells keep
+their sizes, because a threshold swap keeps the footprint and pins while a
+new size reroutes its nets, which then come out longer around the top's
+congestion.
 
 Slower cells give hold paths slack. A hold buffer comes out where the hold
 slack through it, less 1.5 times its own delay, keeps 12 ps, and is put
-back if a load then reads under 10 ps. A threshold swap keeps the cell's
-footprint and pins, so only the nets of resized cells and of removed
-buffers are routed again.
+back if a load then reads under 10 ps. Only the nets of removed and added
+hold buffers are routed again.
 
 Floorplan and clocking
 ----------------------
