@@ -386,6 +386,50 @@ extracted slack from the sign-off command.
      - 0
      - 23,555.4 um2 cells, 416.9 mW in all
      - r28
+   * - 29
+     - trial on 141fdd2's routed top
+     - top
+     - power recovery on sign-off's parasitics, no new route
+     - +45.00 (after recovery)
+     - 0
+     - +10.01
+     - -
+     - -
+     - 28,827 cells changed, 41.80 mW own power (from 43.21)
+     - r29
+   * - 30a
+     - trial, recovery in the ECO stage
+     - top
+     - ECO stage, detailed route left 199 violations
+     - -
+     - -
+     - -
+     - 1,269 (incremental)
+     - 199
+     - 15,008 cells resized
+     - r30
+   * - 30b
+     - 67d90c6 with the net-name fix
+     - top
+     - route stage, resizing and threshold swaps
+     - -71.86 (sign-off's extraction)
+     - -
+     - +11.66
+     - 1,269 (incremental)
+     - 0
+     - 28,996 cells changed, 1,815 hold buffers out
+     - r30
+   * - 30c
+     - 0e5542d
+     - top
+     - routed, threshold swaps only
+     - +42.70 (sign-off's extraction)
+     - 0
+     - +12.00
+     - -
+     - 0
+     - 25,718 cells changed, 1,751 hold buffers out
+     - r30
 
 Records:
 
@@ -417,3 +461,6 @@ Records:
 * r26_top_power_attempts.rst: the slew repeaters of the ECO stage, the cause of the top's extra power and five attempts at it
 * r27_release_1_1_stopped.rst: the release 1.1 candidate's sign-off, stopped, and why release 1.0 stays the release
 * r28_candidate_checks.rst: the candidate's DRC, LVS, routing and other layout checks, its recorded figures and the drop at clock buffers
+* r29_top_power_diagnosis.rst: the candidate top's power by group, kind and threshold class, and what cell changes on paths with slack can win
+* r30_power_recovery_stage.rst: power recovery in the ECO stage (failed), in the route stage with resizing (failed on setup) and with threshold swaps only
+* r31_shared_helpers.rst: the clock walk, cell prefix list and checksum helper folded into one place each, with every output the same
