@@ -430,6 +430,17 @@ extracted slack from the sign-off command.
      - 0
      - 25,718 cells changed, 1,751 hold buffers out
      - r30
+   * - 32
+     - 1248ac9
+     - both
+     - whole sign-off (--record), hand-off check failed
+     - +39.1 (top, sign-off)
+     - 0
+     - +12.0 (top, FF, sign-off)
+     - -
+     - 0
+     - 23,405.7 um2 top cells, 7,775 hold buffers, 41.92 mW own, 415.7 mW in all
+     - r32
 
 Records:
 
@@ -464,3 +475,4 @@ Records:
 * r29_top_power_diagnosis.rst: the candidate top's power by group, kind and threshold class, and what cell changes on paths with slack can win
 * r30_power_recovery_stage.rst: power recovery in the ECO stage (failed), in the route stage with resizing (failed on setup) and with threshold swaps only
 * r31_shared_helpers.rst: the clock walk, cell prefix list and checksum helper folded into one place each, with every output the same
+* r32_whole_signoff.rst: the whole sign-off of HEAD with threshold-swap power recovery, against the release 1.1 rules

@@ -77,3 +77,31 @@ timing. The step now keeps every cell's size (``recovery_resize 0`` in the
 route stage) and swaps thresholds only, whose cells keep their footprint
 and pins, so only the nets at removed and added hold buffers are routed
 again.
+
+Threshold swaps only
+--------------------
+
+Rebuilt from the same tree stage with ``recovery_resize 0`` (0e5542d), the
+hold pass gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Resizing and swaps (30b)
+     - Swaps only (30c)
+   * - Cells changed
+     - 28,996 (193 taken back)
+     - 25,718 (none taken back)
+   * - Spare hold buffers taken out
+     - 1,815
+     - 1,751
+   * - Nets routed again
+     - 31,188, plus 23,116 stripped by the global route
+     - 3,495
+   * - Closing setup and hold, sign-off's extraction
+     - -71.86 ps, +11.66 ps
+     - +42.70 ps, +12.00 ps
+
+The route stage took about 11 minutes against 8 before the step. Run 32
+signed this layout off and measured its power.

@@ -15,16 +15,16 @@ nat_slice,timed_endpoints,17620
 nat_slice,wire_length_um,281279
 nat_top,bench_verdict_latency_cycles,15
 nat_top,bench_verdicts_per_kcycle,1949
-nat_top,cell_area_um2,23555.4
+nat_top,cell_area_um2,23405.7
 nat_top,core_area_um2,214074
 nat_top,die_area_um2,334983
 nat_top,excepted_endpoints,124
 nat_top,exceptions,14
-nat_top,hold_slack_ns,0.011968
+nat_top,hold_slack_ns,0.011985
 nat_top,max_delays_ns,5.499
 nat_top,period_ns,0.833
-nat_top,power_mw,416.946
-nat_top,setup_slack_ns,0.058046
+nat_top,power_mw,415.657
+nat_top,setup_slack_ns,0.039057
 nat_top,synth_cells,82085
 nat_top,timed_endpoints,165708
-nat_top,wire_length_um,2.76861e+06
+nat_top,wire_length_um,2.76791e+06
