@@ -687,7 +687,7 @@ buffer and logic cell off the clock network takes the lowest-leakage
 threshold allowed for its size (LVT, or RVT for BUFx2 to BUFx4) that keeps
 45 ps of setup slack on its own pins, its drivers' outputs, its loads and
 their outputs. It must also keep hold slack of 10 ps where it had that
-much, and slew under 250 ps at its loads. Changes that together still
+much, and slew under 250 ps at its own and its loads' outputs. Changes that together still
 leave a path under 45 ps are undone on and beside that path. The 45 ps is
 release 1.0's sign-off setup slack of 42.7 ps, plus the 0.5 ps by which
 the route stage's timing on this extraction can read better than

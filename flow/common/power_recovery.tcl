@@ -2,11 +2,12 @@
 # with setup slack to spare takes the smallest equivalent cell, and the
 # lowest-leakage threshold allowed, that keeps the margins below.
 #
-#   recovery_setup_margin  setup slack at the slow corner that every pin
-#                          of the cell and of its drivers keeps
-#   recovery_hold_margin   hold slack that the cell's pins keep, unless
-#                          they were already under it
-#   recovery_max_slew      slew at the cell's loads after the change
+#   recovery_setup_margin  setup slack at the slow corner that the cell's
+#                          pins, its drivers' outputs, its loads and their
+#                          outputs keep
+#   recovery_hold_margin   hold slack that those pins keep, unless they
+#                          were already under it
+#   recovery_max_slew      slew at the outputs of the cell and its loads
 #   recovery_resize        0 keeps each cell's size and swaps thresholds only
 #
 # Clock buffers, clock gates, hold buffers, macros and dont_touch cells stay.
@@ -54,7 +55,7 @@ proc recover_power {} {
     set db_inst [sta::sta_to_db_inst $inst]
     if {[$db_inst isDoNotTouch]} continue
 
-    # the cell's pins and the pins that drive its inputs
+    # pins that a change must keep within the margins
     set outputs {}
     set watched {}
     set clocked 0
