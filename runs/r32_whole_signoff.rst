@@ -132,3 +132,24 @@ Missed: own power (41.92 against 41.63 mW), sign-off setup on one endpoint
 top's clock buffers (0.91% and 0.93% against 0.87% and 0.89%) and in the
 grid estimate on VSS (0.420% against 0.408%), and the hand-off check. No
 run with the release bars was made.
+
+CI on the same layout
+---------------------
+
+``.ci/run`` on a clean clone of cd3b802 with an empty HOME wrote the same
+final DEFs and took 914 s. It passed 22 of 23. The top's routed gate,
+which times the finish stage's own extraction, read setup at SS as
+-11.3 ps::
+
+    slack nat_top:slack:setup/func/slow -11.3 ps
+    ...
+      59.31  805.04 v load_slew30531/Y (BUFx3_ASAP7_75t_R)
+      72.83  877.87 ^ rebuffer40635/Y (INVx3_ASAP7_75t_L)
+      ...
+      48.58 1393.63 ^ u_crossbar.slice_timeout_est[67]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+             -11.28   slack (VIOLATED)
+
+Sign-off's slack check reads the same endpoint at +56.8 ps. The gate read
+no miss on the candidate before the threshold swaps. The 68 ps between the
+two readings was not traced. The reading stands in ``signoff/pending``,
+and the gate passes with that row on the same layout.
