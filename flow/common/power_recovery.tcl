@@ -1,6 +1,7 @@
 # Power recovery on a timed layout: each register, buffer and logic cell
-# with setup slack to spare takes the smallest equivalent cell, and the
-# lowest-leakage threshold allowed, that keeps the margins below.
+# with setup slack to spare takes the lowest-leakage threshold allowed of
+# its own size that keeps the margins below. A threshold swap keeps the
+# footprint and pins, so no net is routed again.
 #
 #   recovery_setup_margin  setup slack at the slow corner that the cell's
 #                          pins, its drivers' outputs, its loads and their
@@ -8,12 +9,16 @@
 #   recovery_hold_margin   hold slack that those pins keep, unless they
 #                          were already under it
 #   recovery_max_slew      slew at the outputs of the cell and its loads
-#   recovery_resize        0 keeps each cell's size and swaps thresholds only
 #
 # Clock buffers, clock gates, hold buffers, macros and dont_touch cells stay.
 # Returns the names of the changed cells.
 
 source [file join [file dirname [info script]] clock_walk.tcl]
+
+# a cell's name without its threshold
+proc cell_footprint {master} {
+  return [regsub {_ASAP7_75t_[A-Z]+$} $master {}]
+}
 
 proc recovery_threshold_rank {master} {
   if {[string match *_ASAP7_75t_R $master]} { return 0 }
@@ -97,18 +102,15 @@ proc recover_power {} {
     set current [get_lib_cells -quiet */$master]
     if {[llength $current] == 0} continue
     set current [lindex $current 0]
-    set area [get_property $current area]
     set rank [recovery_threshold_rank $master]
     set choices {}
     foreach cell [sta::find_equiv_cells $current] {
       set cell_name [get_name $cell]
-      if {$cell_name eq $master || ![recovery_allowed $cell]} continue
-      set cell_area [get_property $cell area]
+      if {[cell_footprint $cell_name] ne [cell_footprint $master] || ![recovery_allowed $cell]} continue
       set cell_rank [recovery_threshold_rank $cell_name]
-      if {$cell_rank > $rank || $cell_area > $area} continue
-      if {$cell_rank == $rank && $cell_area == $area} continue
-      if {!$::recovery_resize && [regsub {_ASAP7_75t_[A-Z]+$} $cell_name {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} continue
-      lappend choices [list $cell_area $cell_rank $cell_name]
+      if {$cell_rank < $rank} {
+        lappend choices [list $cell_rank $cell_name]
+      }
     }
     if {[llength $choices] == 0} continue
 
@@ -121,9 +123,9 @@ proc recover_power {} {
       }
     }
 
-    foreach choice [lsort -real -index 0 [lsort -integer -index 1 $choices]] {
+    foreach choice [lsort -integer -index 0 $choices] {
       incr tried
-      replace_cell $inst [lindex $choice 2]
+      replace_cell $inst [lindex $choice 1]
       if {[recovery_pins_meet $watched $setup_margin $hold_floor $max_slew]} {
         dict set original $name [list $inst $master]
         break

@@ -77,9 +77,8 @@ if {[info exists ::env(SIGNOFF_HOLD)] && $::env(SIGNOFF_HOLD)} {
   set recovery_hold_margin $hold_margin
   set recovery_max_slew 250
   # Resized cells' nets, routed again around the global route's overflow,
-  # came out longer and lost up to 117 ps of setup (run 30), so cells keep
-  # their sizes here. A threshold swap keeps the footprint and pins.
-  set recovery_resize 0
+  # came out longer and lost up to 117 ps of setup (run 30), so the recovery
+  # swaps thresholds only.
   recover_power
   set unbuffered [remove_spare_hold_buffers]
 
@@ -95,7 +94,7 @@ if {[info exists ::env(SIGNOFF_HOLD)] && $::env(SIGNOFF_HOLD)} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     # a threshold swap keeps the footprint and pins
-    if {[dict exists $masters $name] && [regsub {_ASAP7_75t_[A-Z]+$} [dict get $masters $name] {}] eq [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]} {
+    if {[dict exists $masters $name] && [cell_footprint [dict get $masters $name]] eq [cell_footprint [[$inst getMaster] getName]]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend kept $inst
