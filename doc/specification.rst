@@ -701,6 +701,12 @@ slack through it, less 1.5 times its own delay, keeps 12 ps, and is put
 back if a load then reads under 10 ps. Only the nets of removed and added
 hold buffers are routed again.
 
+The hold pass and its routing can take a few picoseconds back from paths
+near the margin (run 32 left one slice input at +39.1 ps in sign-off). The
+top's ECO stage therefore reads setup once more on the route stage's
+sign-off extraction, and gives every path under 45 ps faster thresholds on
+its cells, which keep their footprints and wires.
+
 Floorplan and clocking
 ----------------------
 

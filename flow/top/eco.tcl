@@ -13,6 +13,20 @@ source $::env(TOOL_HOOKS)/extraction_rules.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/route.spef
+}
+source $::env(TOOL_HOOKS)/signoff_timing.tcl
+
+# Setup paths under 45 ps at SS on sign-off's extraction take faster
+# thresholds, which keep every footprint and pin. The route stage's recovery
+# keeps 45 ps, but its last hold pass and routing left one slice input at
+# +39.1 ps in sign-off (run 32).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* *_ASAP7_75t_R}
+unset_dont_use {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+repair_timing -setup -sequence vt_swap -setup_margin 45 -skip_last_gasp
+report_worst_slack -max
+
 # Each endpoint that the route stage left under 5 ps of hold at FF, on
 # sign-off's extraction, gets one more buffer ahead of its pin.
 remove_fillers
@@ -31,9 +45,6 @@ set touched {}
 # repair, gets a repeater halfway along the wire from its driver. The route
 # stage's repair sees only the router's own wire estimate (run 25: one pin at
 # 349 ps behind a BUFx8 with 144 um of wire to a single load).
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/route.spef
-}
 set slow_pins {}
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin direction] ne "input"} {
