@@ -134,7 +134,7 @@ $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/$(1)/final.
 
 # the routed layout's gate, once for each mode
 .PHONY: $(1)-gate
-$(1)-gate: $(BUILD_DIR)/$(1)/final.odb
+$(1)-gate: $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/extracted.spef
 	@for mode in func shift; do \
 	  echo "$(1) gate, mode $$$$mode"; \
 	  $(run_env) $(LAYERS_$(1)) SLOW_LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" FAST_LIB_FILES="$$(call corner_libs,FF) $(FAST_LIBS_$(1))" \
@@ -186,26 +186,41 @@ VIEW_LIBS_nat_top_SS := $(BUILD_DIR)/nat_slice/nat_slice_ss.lib
 VIEW_LIBS_nat_top_FF := $(BUILD_DIR)/nat_slice/nat_slice_ff.lib
 VIEW_LIBS_nat_top_TT := $(BUILD_DIR)/nat_slice/nat_slice_tt.lib
 
-# hand-off parasitics (sign-off's extraction of the final layout) and the
-# hand-off constraints of each mode, as plain SDC: $(1) level
-define handoff_rules
+# hand-off parasitics, sign-off's extraction of the final layout: $(1) level
+define extraction_rule
 $(BUILD_DIR)/$(1)/extracted.spef: $$(call stamps,flow/common/extract.tcl flow/common/signoff_extraction.tcl $(BUILD_DIR)/$(1)/final.def)
 	@echo "$$@"
 	@$$(call run_env,$(1)) $(PNR) flow/common/extract.tcl > $(BUILD_DIR)/$(1)/extract.log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/extract.log; false)
-
-$(BUILD_DIR)/$(1)/handoff_%.sdc: $$(call stamps,scripts/handoff_sdc.tcl constraints/$(1)_%.sdc $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/extracted.spef $(VIEW_LIBS_$(1)_SS) $(VIEW_LIBS_$(1)_FF) $(VIEW_LIBS_$(1)_TT))
-	@echo "$$@"
-	@DESIGN_DB=$(BUILD_DIR)/$(1)/final.odb SPEF_FILE=$(BUILD_DIR)/$(1)/extracted.spef \
-	  SDC_IN=constraints/$(1)_$$*.sdc SDC_OUT=$$@ \
-	  $$(foreach corner,SS FF TT,LIB_FILES_$$(corner)="$$(call corner_libs,$$(corner)) $$(VIEW_LIBS_$(1)_$$(corner))") \
-	  $(PNR) scripts/handoff_sdc.tcl > $(BUILD_DIR)/$(1)/handoff_$$*.log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/handoff_$$*.log; false)
-
-.PHONY: $(1)-handoff-views
-$(1)-handoff-views: $(1)-abstract $(BUILD_DIR)/$(1)/extracted.spef $(BUILD_DIR)/$(1)/handoff_func.sdc $(BUILD_DIR)/$(1)/handoff_shift.sdc
 endef
 
-$(eval $(call handoff_rules,nat_slice))
-$(eval $(call handoff_rules,nat_top))
+$(eval $(call extraction_rule,nat_slice))
+$(eval $(call extraction_rule,nat_top))
+
+# hand-off constraints of each mode as plain SDC, one corner a session like
+# the timing views: $(1) level, $(2) corner, $(3) its libraries. The targets
+# are named, not matched by a bare pattern, because a constraint stamp that
+# only a pattern reaches counts as intermediate, and make then rebuilt the
+# second and third corner of a mode on every run.
+define handoff_rules
+$(foreach mode,func shift,$(BUILD_DIR)/$(1)/handoff_$(mode)_$(2).sdc): $(BUILD_DIR)/$(1)/handoff_%_$(2).sdc: $$(call stamps,scripts/handoff_sdc.tcl constraints/$(1)_%.sdc $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/extracted.spef $(VIEW_LIBS_$(1)_SS) $(VIEW_LIBS_$(1)_FF) $(VIEW_LIBS_$(1)_TT))
+	@echo "$$@"
+	@DESIGN_DB=$(BUILD_DIR)/$(1)/final.odb SPEF_FILE=$(BUILD_DIR)/$(1)/extracted.spef \
+	  SDC_IN=constraints/$(1)_$$*.sdc SDC_OUT=$$@ CORNER=$(3) LIB_FILES="$$(call corner_libs,$(3)) $(VIEW_LIBS_$(1)_$(3))" \
+	  $(PNR) scripts/handoff_sdc.tcl > $(BUILD_DIR)/$(1)/handoff_$$*_$(2).log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/handoff_$$*_$(2).log; false)
+endef
+
+$(eval $(call handoff_rules,nat_slice,ss,SS))
+$(eval $(call handoff_rules,nat_slice,ff,FF))
+$(eval $(call handoff_rules,nat_slice,tt,TT))
+$(eval $(call handoff_rules,nat_top,ss,SS))
+$(eval $(call handoff_rules,nat_top,ff,FF))
+$(eval $(call handoff_rules,nat_top,tt,TT))
+
+handoff_sdc = $(foreach mode,func shift,$(foreach corner,ss ff tt,$(BUILD_DIR)/$(1)/handoff_$(mode)_$(corner).sdc))
+
+.PHONY: nat_slice-handoff-views nat_top-handoff-views
+nat_slice-handoff-views: nat_slice-abstract $(BUILD_DIR)/nat_slice/extracted.spef $(call handoff_sdc,nat_slice)
+nat_top-handoff-views: nat_top-abstract $(BUILD_DIR)/nat_top/extracted.spef $(call handoff_sdc,nat_top)
 
 # floorplan and scan targets of a placed database: $(1) level, $(2) database
 check_floorplan = CHECK_DESIGN=$(2) TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(LEFS_$(1))" \
@@ -216,7 +231,7 @@ broken_floorplan = CHECK_SOURCE=$(2) CHECK_DESIGN=$(3) $(PNR) tests/cases/floorp
 
 # the routed gate on a copy of a level with one net's wire taken away and a
 # constraint that names nothing: $(1) level, $(2) database, $(3) folder
-broken_gate = mkdir -p $(3) && cp $(BUILD_DIR)/$(1)/final.spef $(3)/ && \
+broken_gate = mkdir -p $(3) && cp $(BUILD_DIR)/$(1)/extracted.spef $(3)/ && \
   CHECK_SOURCE=$(2) CHECK_DESIGN=$(3)/final.odb $(PNR) tests/cases/gate_broken.tcl && \
   cat $(SDC_$(1)) tests/cases/gate_broken.sdc > $(3)/broken.sdc && \
   ! $(call run_env,$(1)) RESULTS_DIR=$(3) REPORTS_DIR=$(3) SLOW_LIB_FILES="$(call corner_libs,SS) $(LIBS_$(1))" \
