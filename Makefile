@@ -45,7 +45,7 @@ early-top: $(BUILD_DIR)/nat_top/placed.def
 
 # the routed gate must stop a layout with an open net and a constraint that
 # names nothing
-gate-broken: $(BUILD_DIR)/nat_slice/final.odb
+gate-broken: $(BUILD_DIR)/nat_slice/final.odb $(BUILD_DIR)/nat_slice/extracted.spef
 	@$(call broken_gate,nat_slice,$<,$(BUILD_DIR)/nat_slice/broken_gate) > $(BUILD_DIR)/nat_slice/broken_gate.log 2>&1
 	@grep -q "FAIL constraint" $(BUILD_DIR)/nat_slice/broken_gate.log
 	@grep -q "nets are unrouted" $(BUILD_DIR)/nat_slice/broken_gate.log

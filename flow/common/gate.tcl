@@ -42,7 +42,9 @@ foreach line [split $output \n] {
   }
 }
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/final.spef
+# Sign-off's extraction, as the hand-off has it. The router's own extraction
+# read one top endpoint 68 ps worse than sign-off did (run 33).
+read_spef $::env(RESULTS_DIR)/extracted.spef
 # In functional mode the scan inputs are false paths, so the first flop of
 # each chain, and each slice's scan inputs, have no check to constrain.
 set scan_ends {}
