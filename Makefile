@@ -96,7 +96,9 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff-views) $(if $(filter
 	  cp $(BUILD_DIR)/$$level/final.gds $(BUILD_DIR)/$$level/final.v $(BUILD_DIR)/$$level/$${level}.lef $(HANDOFF)/$$level/; \
 	  for corner in ss ff tt; do cp $(BUILD_DIR)/$$level/handoff_$$corner.lib $(HANDOFF)/$$level/$${level}_$$corner.lib; done; \
 	  cp $(BUILD_DIR)/$$level/extracted.spef $(HANDOFF)/$$level/final.spef; \
-	  for mode in func shift; do cp $(BUILD_DIR)/$$level/handoff_$$mode.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc; done; \
+	  for mode in func shift; do for corner in ss ff tt; do \
+	    cp $(BUILD_DIR)/$$level/handoff_$${mode}_$$corner.sdc $(HANDOFF)/$$level/$${level}_$${mode}_$$corner.sdc; \
+	  done; done; \
 	done
 	python3 scripts/handoff_manifest.py $(HANDOFF) --build $(BUILD_DIR) --stamps $(STAMP_DIR) --commit $$(git rev-parse --short HEAD)
 	@echo "reading the hand-off SDC of both levels, see $(BUILD_DIR)/handoff_check.log"

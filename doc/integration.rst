@@ -517,8 +517,8 @@ Hand-off
 ``make handoff`` collects the views of both levels into ``build/handoff``, one
 folder for each level, and ``scripts/handoff_manifest.py`` lists them in
 ``build/handoff/MANIFEST.tsv``. The manifest gives every file's level, kind,
-corner or mode, checksum and the script that wrote it, the database it was
-written from with that database's checksum, and the commit. The script fails
+corner, mode or both, checksum and the script that wrote it, the database it
+was written from with that database's checksum, and the commit. The script fails
 when a view is missing, empty or not a copy of the file it came from, when a
 file is not a view, and when a LEF, Liberty or SDC view is older than the
 flow's checksum of its database.
@@ -555,28 +555,32 @@ flow's checksum of its database.
      - ``flow/common/extract.tcl``
      - sign-off's extraction of the final layout, one file for every corner
    * - SDC
-     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - ``<level>_<mode>_<corner>.sdc`` for ``func`` and ``shift`` at
+       ``ss``, ``ff`` and ``tt`` (``nat_top_func_ff.sdc``)
      - ``scripts/handoff_sdc.tcl``
-     - plain SDC of each mode, see below
+     - plain SDC of each mode at each corner, see below
 
 Each hand-off SDC is written from the routed database. The script reads the
 project's constraint file of that mode as sign-off does, with the clock tree
-built and the hand-off parasitics loaded at SS, FF and TT, and writes out
-each constraint command as it was called. That covers the clocks, clock
+built and the hand-off parasitics loaded, and writes out each constraint
+command as it was called. Each corner's SDC is written in a session with
+that corner alone, as sign-off times them. That covers the clocks, clock
 uncertainty, case analysis, derates, port drivers and loads, port delays and
 exceptions. Object lists become ``get_ports``, ``get_pins``, ``get_clocks``
 and ``get_lib_cells`` queries of the routed netlist, with whole buses as
 ``name[*]``. A port delay keeps its clock and the reference pin that sign-off
-uses, the register clock pin nearest the mean clock arrival, and a comment
-above its first use gives that pin's arrival at each corner. The project's
-comments are copied in place, so every exception keeps its written reason.
+uses at that corner, the register clock pin nearest the mean clock arrival,
+and a comment above its first use gives that pin's arrival. The pin can
+differ from one corner to another, so each file is valid at its own corner
+only. The project's comments are copied in place, so every exception keeps
+its written reason.
 The file sources nothing, builds no list in Tcl and calls no procedure of
 the project or of sign-off. It ends with ``set_propagated_clock``, because
 the netlist holds the clock tree.
 
-``make handoff`` then reads each SDC in a new OpenSTA session at SS, FF and
-TT, with only the hand-off netlist, the kit's cell Liberty, the SRAM Liberty
-(and the slice views at the top) and the hand-off SPEF. In that session
+``make handoff`` then reads each SDC in a new OpenSTA session at its own
+corner, with only the hand-off netlist, the kit's cell Liberty, the SRAM
+Liberty (and the slice views at the top) and the hand-off SPEF. In that session
 ``source`` is an error. The check fails on any error or warning from the
 netlist on, on an unconstrained endpoint, and on a worst setup or hold slack
 more than 1 ps from sign-off's at that corner and mode for the same final

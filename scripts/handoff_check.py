@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Read each hand-off SDC in a fresh OpenSTA session with only the hand-off
-netlist, the Liberty of the cells and macros, and the hand-off SPEF, and hold
-its worst slack to sign-off's. Also hold each Liberty area to its LEF."""
+"""Read each hand-off SDC in a fresh OpenSTA session at its own corner with
+only the hand-off netlist, the Liberty of the cells and macros, and the
+hand-off SPEF, and hold its worst slack to sign-off's. Also hold each Liberty
+area to its LEF."""
 import argparse
 import concurrent.futures
 import json
@@ -23,7 +24,7 @@ parser.add_argument("--modes", nargs="+", default=["func", "shift"])
 parser.add_argument("--corners", nargs="+", default=["SS", "FF", "TT"])
 parser.add_argument("--macro-lib", action="append", default=[], help="Liberty of an SRAM, one for every corner")
 parser.add_argument("--sdc", action="append", default=[], metavar="LEVEL/MODE=FILE",
-                    help="constraints to read in place of the hand-off SDC of that level and mode")
+                    help="constraints to read in place of the hand-off SDC of that level and mode at every corner")
 parser.add_argument("--tolerance-ps", type=float, default=1.0)
 parser.add_argument("--jobs", type=int, default=6)
 parser.add_argument("--work", type=pathlib.Path, required=True, help="folder for the sessions' scripts and logs")
@@ -111,7 +112,7 @@ def session(level, mode, corner):
     libs = corner_libs[corner] + list(args.macro_lib)
     if level == "nat_top":
         libs.append(str(args.handoff / "nat_slice" / f"nat_slice_{corner.lower()}.lib"))
-    sdc = sdc_override.get(f"{level}/{mode}", str(folder / f"{level}_{mode}.sdc"))
+    sdc = sdc_override.get(f"{level}/{mode}", str(folder / f"{level}_{mode}_{corner.lower()}.sdc"))
     lines = [f"read_liberty {lib}" for lib in libs]
     lines += [
         "puts \"-- netlist --\"",

@@ -18,9 +18,9 @@ args = parser.parse_args()
 
 
 def expected(level):
-    """Each view: its name in the hand-off folder, kind, corner or mode, the
-    file in the level's build folder that it copies, and the script that
-    wrote that file."""
+    """Each view: its name in the hand-off folder, kind, corner, mode or
+    both, the file in the level's build folder that it copies, and the
+    script that wrote that file."""
     views = [
         ("final.gds", "GDS", "-", "final.gds", "flow/common/finish.tcl"),
         (f"{level}.lef", "LEF", "-", f"{level}.lef", "flow/common/abstract.tcl"),
@@ -29,8 +29,8 @@ def expected(level):
     ]
     views += [(f"{level}_{corner.lower()}.lib", "Liberty", corner, f"handoff_{corner.lower()}.lib",
                "flow/common/abstract.tcl") for corner in ("SS", "FF", "TT")]
-    views += [(f"{level}_{mode}.sdc", "SDC", mode, f"handoff_{mode}.sdc", "scripts/handoff_sdc.tcl")
-              for mode in ("func", "shift")]
+    views += [(f"{level}_{mode}_{corner.lower()}.sdc", "SDC", f"{mode} {corner}", f"handoff_{mode}_{corner.lower()}.sdc",
+               "scripts/handoff_sdc.tcl") for mode in ("func", "shift") for corner in ("SS", "FF", "TT")]
     return views
 
 
