@@ -441,6 +441,39 @@ extracted slack from the sign-off command.
      - 0
      - 23,405.7 um2 top cells, 7,775 hold buffers, 41.92 mW own, 415.7 mW in all
      - r32
+   * - 33a
+     - trial, parent gates for 50 queues, run 32's slice views
+     - top
+     - routed
+     - +27.7 (OpenSTA, sign-off's extraction)
+     - -
+     - -
+     - -
+     - 0
+     - 41.69 mW own (sign-off's power check), 19,049 cells recovered
+     - r33
+   * - 33b
+     - trial, parent gates with the review's enable, views from sign-off's extraction, setup threshold pass in the route stage
+     - top
+     - routed
+     - +26.0 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - -
+     - 0
+     - 42.37 mW own, 23,846 cells recovered
+     - r33
+   * - 33c
+     - trial, views from sign-off's extraction, no parent gates
+     - top
+     - detailed route stopped after 14 iterations
+     - +39.88 (global route)
+     - -
+     - +8.01
+     - 123 (incremental)
+     - 577
+     - -
+     - r33
 
 Records:
 
@@ -476,3 +509,4 @@ Records:
 * r30_power_recovery_stage.rst: power recovery in the ECO stage (failed), in the route stage with resizing (failed on setup) and with threshold swaps only
 * r31_shared_helpers.rst: the clock walk, cell prefix list and checksum helper folded into one place each, with every output the same
 * r32_whole_signoff.rst: the whole sign-off of HEAD with threshold-swap power recovery, against the release 1.1 rules
+* r33_parent_gates_and_extraction.rst: one parent gate for each seldom-written queue (not taken), the routed gate on sign-off's extraction, and a threshold pass for setup in the ECO stage
