@@ -703,9 +703,9 @@ hold buffers are routed again.
 
 The hold pass and its routing can take a few picoseconds back from paths
 near the margin (run 32 left one slice input at +39.1 ps in sign-off). The
-top's ECO stage therefore reads setup once more on the route stage's
-sign-off extraction, and gives every path under 45 ps faster thresholds on
-its cells, which keep their footprints and wires.
+top's ECO stage therefore ends by reading setup on sign-off's extraction of
+its own routed result, and gives every path under 45 ps faster thresholds
+on its cells, which keep their footprints and wires.
 
 Floorplan and clocking
 ----------------------

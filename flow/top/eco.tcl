@@ -13,20 +13,6 @@ source $::env(TOOL_HOOKS)/extraction_rules.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/route.spef
-}
-source $::env(TOOL_HOOKS)/signoff_timing.tcl
-
-# Setup paths under 45 ps at SS on sign-off's extraction take faster
-# thresholds, which keep every footprint and pin. The route stage's recovery
-# keeps 45 ps, but its last hold pass and routing left one slice input at
-# +39.1 ps in sign-off (run 32).
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* *_ASAP7_75t_R}
-unset_dont_use {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-repair_timing -setup -sequence vt_swap -setup_margin 45 -skip_last_gasp
-report_worst_slack -max
-
 # Each endpoint that the route stage left under 5 ps of hold at FF, on
 # sign-off's extraction, gets one more buffer ahead of its pin.
 remove_fillers
@@ -45,6 +31,9 @@ set touched {}
 # repair, gets a repeater halfway along the wire from its driver. The route
 # stage's repair sees only the router's own wire estimate (run 25: one pin at
 # 349 ps behind a BUFx8 with 144 um of wire to a single load).
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/route.spef
+}
 set slow_pins {}
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin direction] ne "input"} {
@@ -114,4 +103,24 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 global_connect
 check_placement
+
+# Setup paths under 45 ps at SS on sign-off's extraction of this layout take
+# faster thresholds, which keep every footprint and wire. The route stage's
+# recovery keeps 45 ps on its own extraction, but the routing after it left
+# one slice input at +39.1 ps in sign-off (run 32). Read before this stage's
+# own wires, the same pass still left a slice input at +34.5 ps (run 33).
+source flow/common/signoff_extraction.tcl
+set def $::env(RESULTS_DIR)/eco_setup.def
+write_def $def
+signoff_extraction $def $::env(RESULTS_DIR)/eco.spef $::env(REPORTS_DIR)/eco_extraction.log
+file delete $def
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
+}
+source $::env(TOOL_HOOKS)/signoff_timing.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* *_ASAP7_75t_R}
+unset_dont_use {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+repair_timing -setup -sequence vt_swap -setup_margin 45 -skip_last_gasp
+report_worst_slack -max
+report_worst_slack -min
 write_db $::env(RESULTS_DIR)/eco.odb
