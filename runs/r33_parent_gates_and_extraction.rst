@@ -147,19 +147,35 @@ A threshold pass for setup
 --------------------------
 
 A pass of ``repair_timing -setup -sequence vt_swap -setup_margin 45``
-(threshold swaps only, which need no new wiring) was tried first in the
-route stage ahead of recovery. There it has nothing to do on run 32's
-layout, whose worst path then reads +57.5 ps, and in the second parent-gate
-layout it changed 7 cells and left the worst endpoint at +27.66 ps. On run
-32's routed top with sign-off's extraction the same pass changed 25 cells
-(flip-flops of ``u_request`` and buffers on the slice input paths, LVT to
-SLVT and RVT to LVT)::
+(threshold swaps only, which need no new wiring) was tried in three places.
 
-    before   worst +39.00 ps, 18 endpoints under 45 ps, hold +12.00 ps
-    after    worst +44.96 ps,  1 endpoint under 45 ps,  hold +12.00 ps
+#. In the route stage ahead of recovery it has nothing to do on run 32's
+   layout, whose worst path then reads +57.5 ps. In the second parent-gate
+   layout it changed 7 cells and left the worst endpoint at +27.66 ps.
+#. At the start of the top's ECO stage, on the route stage's sign-off
+   extraction, it changed 21 cells on run 32's routed top (route stage
+   output unchanged, ``route.odb`` md5 91c6ad41) and read +44.96 ps. Sign-off
+   of that layout (final DEF b7f1ec78, ``--only slack,electrical,power``)
+   read worse than run 32::
 
-It therefore runs in the top's ECO stage, on the route stage's sign-off
-extraction, before the slew repeaters and hold buffers.
+       PASS  electrical   13 of 13 items passed, 1390 s
+       PASS  power        4 of 4 items passed, 1438 s
+       figures: power_mw=41.921 period_ns=0.833 setup_slack_ns=0.034537 hold_slack_ns=0.011985
+       slack  max  setup  0.034537  g_slice[5].u_slice/req_data[140]
+       slack  max  setup  0.039038  g_slice[7].u_slice/req_data[104]
+
+   The ECO stage's own repeaters, hold buffers and rerouting come after
+   the pass, and the slice inputs read differently once they are in.
+#. At the end of the ECO stage, on sign-off's extraction of the stage's own
+   routed result, it changed 25 cells (``u_request`` flip-flops and buffers
+   on the slice input paths, LVT to SLVT and RVT to LVT). OpenSTA on
+   sign-off's extraction of that final layout (DEF 24bfa17d)::
+
+       worst slack max 44.96
+       worst slack min 12.00
+       endpoints under 45: 1
+
+The flow keeps the third. Its sign-off is run 34.
 
 The folded recovery helpers
 ---------------------------
