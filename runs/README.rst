@@ -474,6 +474,28 @@ extracted slack from the sign-off command.
      - 577
      - -
      - r33
+   * - 33d
+     - trial, setup threshold pass at the start of the ECO stage (4f6cb5f)
+     - top
+     - routed
+     - +34.5 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - -
+     - 0
+     - 41.92 mW own, 21 cells swapped
+     - r33
+   * - 34
+     - c295071
+     - both
+     - whole sign-off (--record), hand-off check failed
+     - +44.9 (top, sign-off)
+     - 0
+     - +12.0 (top, FF, sign-off)
+     - -
+     - 0
+     - 23,405.7 um2 top cells, 7,775 hold buffers, 41.92 mW own, 415.7 mW in all
+     - r34
 
 Records:
 
@@ -510,3 +532,4 @@ Records:
 * r31_shared_helpers.rst: the clock walk, cell prefix list and checksum helper folded into one place each, with every output the same
 * r32_whole_signoff.rst: the whole sign-off of HEAD with threshold-swap power recovery, against the release 1.1 rules
 * r33_parent_gates_and_extraction.rst: one parent gate for each seldom-written queue (not taken), the routed gate on sign-off's extraction, and a threshold pass for setup in the ECO stage
+* r34_whole_signoff.rst: the whole sign-off of HEAD with the ECO stage's setup threshold pass, against the release 1.1 rules

@@ -23,8 +23,8 @@ nat_top,exceptions,14
 nat_top,hold_slack_ns,0.011985
 nat_top,max_delays_ns,5.499
 nat_top,period_ns,0.833
-nat_top,power_mw,415.657
-nat_top,setup_slack_ns,0.039057
+nat_top,power_mw,415.658
+nat_top,setup_slack_ns,0.044888
 nat_top,synth_cells,82085
 nat_top,timed_endpoints,165708
 nat_top,wire_length_um,2.76791e+06
