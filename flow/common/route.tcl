@@ -48,15 +48,6 @@ if {[info exists ::env(SIGNOFF_HOLD)] && $::env(SIGNOFF_HOLD)} {
   # sign-off's does, and hold at FF about 10 ps better on the crossbar's gated
   # branches. Hold is therefore repaired once more on sign-off's extraction.
   source flow/common/signoff_extraction.tcl
-  proc signoff_parasitics {name} {
-    set def $::env(RESULTS_DIR)/$name.def
-    write_def $def
-    signoff_extraction $def $::env(RESULTS_DIR)/$name.spef $::env(REPORTS_DIR)/${name}_extraction.log
-    file delete $def
-    foreach corner {slow fast} {
-      read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-    }
-  }
   source $::env(TOOL_HOOKS)/signoff_timing.tcl
   signoff_parasitics route_hold
   report_worst_slack -max

@@ -22,3 +22,15 @@ proc signoff_extraction {def spef log} {
     error "the extraction wrote no parasitics, see $log"
   }
 }
+
+# The same extraction of the layout in this session, under NAME in the
+# results folder, read at both corners.
+proc signoff_parasitics {name} {
+  set def $::env(RESULTS_DIR)/$name.def
+  write_def $def
+  signoff_extraction $def $::env(RESULTS_DIR)/$name.spef $::env(REPORTS_DIR)/${name}_extraction.log
+  file delete $def
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}

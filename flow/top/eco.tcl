@@ -110,13 +110,7 @@ check_placement
 # one slice input at +39.1 ps in sign-off (run 32). Read before this stage's
 # own wires, the same pass still left a slice input at +34.5 ps (run 33).
 source flow/common/signoff_extraction.tcl
-set def $::env(RESULTS_DIR)/eco_setup.def
-write_def $def
-signoff_extraction $def $::env(RESULTS_DIR)/eco.spef $::env(REPORTS_DIR)/eco_extraction.log
-file delete $def
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
-}
+signoff_parasitics eco
 source $::env(TOOL_HOOKS)/signoff_timing.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* *_ASAP7_75t_R}
 unset_dont_use {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
