@@ -202,7 +202,7 @@ $(eval $(call extraction_rule,nat_top))
 # only a pattern reaches counts as intermediate, and make then rebuilt the
 # second and third corner of a mode on every run.
 define handoff_rules
-$(foreach mode,func shift,$(BUILD_DIR)/$(1)/handoff_$(mode)_$(2).sdc): $(BUILD_DIR)/$(1)/handoff_%_$(2).sdc: $$(call stamps,scripts/handoff_sdc.tcl constraints/$(1)_%.sdc $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/extracted.spef $(VIEW_LIBS_$(1)_SS) $(VIEW_LIBS_$(1)_FF) $(VIEW_LIBS_$(1)_TT))
+$(foreach mode,func shift,$(BUILD_DIR)/$(1)/handoff_$(mode)_$(2).sdc): $(BUILD_DIR)/$(1)/handoff_%_$(2).sdc: $$(call stamps,scripts/handoff_sdc.tcl constraints/$(1)_%.sdc $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/extracted.spef $(VIEW_LIBS_$(1)_$(3)))
 	@echo "$$@"
 	@DESIGN_DB=$(BUILD_DIR)/$(1)/final.odb SPEF_FILE=$(BUILD_DIR)/$(1)/extracted.spef \
 	  SDC_IN=constraints/$(1)_$$*.sdc SDC_OUT=$$@ CORNER=$(3) LIB_FILES="$$(call corner_libs,$(3)) $(VIEW_LIBS_$(1)_$(3))" \
