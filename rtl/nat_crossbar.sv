@@ -40,13 +40,14 @@ module nat_crossbar
   // recirculation unit
   output logic                      result_valid,
   output slice_res_t                result,
-  input  logic                      second_space,
-  input  logic [1:0]                verdict_space,
   input  logic [1:0]                recirc_verdict_valid,
   input  logic [VERDICT_BITS-1:0]   recirc_verdict_data [2],
   input  logic [1:0]                recirc_verdict_held,
   input  logic [3:0]                recirc_verdict_slot [2],
   output logic [1:0]                recirc_verdict_pop,
+  input  logic [1:0]                slot_done,
+  input  logic [2:0]                slot_done_slice [2],
+  input  logic [1:0]                credit_done,
   output logic [1:0]                held_done,
   output logic [3:0]                held_done_slot [2],
 
@@ -68,11 +69,10 @@ module nat_crossbar
   localparam int NEW_DEPTH = 2;
   localparam int LANE_DEPTH = 2;
   localparam int PORT_DEPTH = 4;
-  localparam int RESULT_DEPTH = 1;
+  localparam int RESULT_DEPTH = 2;
   localparam int FLIGHT_DEPTH = 16;
   localparam int SOURCES = SLICES + 1;
-  localparam int ENTRY_BITS = 1 + SLICE_REQ_BITS;
-  localparam int NEW_STORED_BITS = 2 + 8 + 1 + DESC_BITS - 3;
+  localparam int NEW_STORED_BITS = 1 + 8 + 1 + DESC_BITS - 3;
   localparam int STORED_BITS = VERDICT_BITS - 21;
   localparam int OUT_BITS = 1 + 4 + 3 + STORED_BITS;
   localparam int NEW_COUNT_BITS = $clog2(NEW_DEPTH + 1);
@@ -151,14 +151,9 @@ module nat_crossbar
   end
 
   // per-slice signals used across slices
-  logic [ENTRY_BITS-1:0]  recirc_entry;
   logic [SLICES-1:0]      lane0_go;
   logic [SLICES-1:0]      lane1_go;
   logic [SLICES-1:0]      lane2_go;
-  logic [SLICES-1:0]      second_entered;
-  logic [SLICES-1:0]      hairpin_wants;
-  logic [SLICES-1:0]      hairpin_grant;
-  logic [SLICES-1:0]      hairpin_loaded;
   logic [SLICES-1:0]      credit_return;
   logic [SLICES-1:0]      seen_ready;
   logic [31:0]            count_column [SLICES];
@@ -170,39 +165,42 @@ module nat_crossbar
   logic [SLICES-1:0]      recirc_taken;
   logic [SLICES-1:0]      column_retry;
 
-  assign recirc_entry = {lane_needs_recirc[2], lane_req[2]};
+  // hairpin credits of each port, granted to one slice a cycle and held there until its hairpin starts
+  logic [SLICES-1:0] hairpin_wants [2];
+  logic [SLICES-1:0] hairpin_grant [2];
+  logic [SLICES-1:0] hairpin_loaded [2];
+  logic [SLICES-1:0] hairpin_verdict [2];
 
-  // recirculation credits, granted to one slice a cycle and held there until its hairpin starts
-  logic [CREDIT_BITS-1:0] credits;
-  logic [SLICES-1:0]      credit_above;
-  logic [SLICES-1:0]      credit_pick;
-  logic [CREDIT_BITS-1:0] credits_back;
-  logic [CREDIT_BITS-1:0] credits_kept;
-  logic                   grant_next;
+  for (genvar port = 0; port < 2; port++) begin : g_credit
+    logic [CREDIT_BITS-1:0] credits;
+    logic [CREDIT_BITS-1:0] credits_back;
+    logic [SLICES-1:0]      above;
+    logic [SLICES-1:0]      pick;
+    logic                   grant_next;
 
-  assign credit_pick = SLICES'(rotate_first(32'(hairpin_wants), 32'(credit_above)));
+    assign pick = SLICES'(rotate_first(32'(hairpin_wants[port]), 32'(above)));
+    assign grant_next = |hairpin_wants[port] && credits != '0;
 
-  assign grant_next = |hairpin_wants && credits != '0;
-
-  always_comb begin
-    credits_back = CREDIT_BITS'(|second_entered);
-    for (int i = 0; i < SLICES; i++) begin
-      credits_back = credits_back + CREDIT_BITS'(credit_return[i]);
-    end
-    credits_kept = credits + credits_back;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credits <= CREDIT_BITS'(CREDITS);
-      credit_above <= '0;
-      hairpin_grant <= '0;
-    end else begin
-      credits <= grant_next ? credits_kept - 1'b1 : credits_kept;
-      if (grant_next) begin
-        credit_above <= SLICES'(after_grant(32'(credit_pick)));
+    // back when the hairpin's verdict leaves the recirculation unit, or when its outbound pass made the verdict
+    always_comb begin
+      credits_back = CREDIT_BITS'(credit_done[port]);
+      for (int i = 0; i < SLICES; i++) begin
+        credits_back = credits_back + CREDIT_BITS'(hairpin_verdict[port][i]);
       end
-      hairpin_grant <= (hairpin_grant & ~hairpin_loaded) | (grant_next ? credit_pick : '0);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits <= CREDIT_BITS'(CREDITS);
+        above <= '0;
+        hairpin_grant[port] <= '0;
+      end else begin
+        credits <= credits + credits_back - CREDIT_BITS'(grant_next);
+        if (grant_next) begin
+          above <= SLICES'(after_grant(32'(pick)));
+        end
+        hairpin_grant[port] <= (hairpin_grant[port] & ~hairpin_loaded[port]) | (grant_next ? pick : '0);
+      end
     end
   end
 
@@ -228,14 +226,10 @@ module nat_crossbar
     logic                       lane0_here;
     logic                       lane1_here;
     logic                       lane2_here;
-    logic                       paired;
 
     assign lane0_here = lane_valid[0] && lane_slice[0] == 3'(k);
     assign lane1_here = lane_valid[1] && lane_slice[1] == 3'(k);
     assign lane2_here = lane_valid[2] && lane_slice[2] == 3'(k);
-
-    // a port 1 descriptor arriving with a port 0 descriptor of its set must start second
-    assign paired = lane0_here && lane1_here && lane_req[0].set == lane_req[1].set;
 
     // space reserved in the result queues
     logic [PORT_COUNT_BITS-1:0]   port_reserved [2];
@@ -253,17 +247,16 @@ module nat_crossbar
     logic [1:0]                new_push;
     logic [1:0]                new_pop;
     logic [1:0]                new_bypass;
-    logic [1:0]                new_flag;
+    logic [1:0]                new_here;
+    logic [1:0]                new_go_lane;
     logic [1:0]                new_valid;
     logic [1:0]                new_ready;
     logic [1:0]                new_start;
-    logic [1:0]                new_hairpin;
     logic [1:0]                new_queued;
-    logic [1:0]                new_paired;
     logic [1:0]                new_needs_recirc;
+    logic [1:0]                new_hairpin;
     slice_req_t                new_req [2];
-    logic                      lane1_held;
-    logic [NEW_COUNT_BITS-1:0] partners;
+    logic [1:0]                slot_free;
     logic                      request_free;
     logic                      prefer_new;
     logic                      prefer_port1;
@@ -272,13 +265,12 @@ module nat_crossbar
     logic                      new_go;
     logic                      load_new;
     logic                      load_lane;
+    logic                      load_port;
 
     assign request_free = !req_valid[k];
-
-    // port 1 waits behind a paired port 0 descriptor that cannot move
-    assign lane1_held = paired && !lane0_go[k];
-    assign new_flag[0] = paired && lane1_go[k];
-    assign new_flag[1] = paired;
+    assign new_here = {lane1_here, lane0_here};
+    assign lane0_go[k] = new_go_lane[0];
+    assign lane1_go[k] = new_go_lane[1];
 
     for (genvar port = 0; port < 2; port++) begin : g_new
       logic                       room;
@@ -286,6 +278,7 @@ module nat_crossbar
       logic [NEW_STORED_BITS-1:0] head;
       logic [NEW_COUNT_BITS-1:0]  count;
       logic                       held;
+      slice_req_t                 arriving;
 
       nat_fifo #(
         .WIDTH (NEW_STORED_BITS),
@@ -303,7 +296,7 @@ module nat_crossbar
       );
 
       // queued without slot, pass, port and reserved bits
-      assign stored = {new_flag[port], lane_needs_recirc[port], lane_req[port].set, lane_req[port].hairpin,
+      assign stored = {lane_needs_recirc[port], lane_req[port].set, lane_req[port].hairpin,
                        lane_req[port].desc[DESC_BITS-4:0]};
 
       // occupancy copy for the wide select
@@ -317,28 +310,31 @@ module nat_crossbar
 
       assign room = count < NEW_COUNT_BITS'(NEW_DEPTH);
       assign new_queued[port] = count != '0;
-      assign new_paired[port] = new_queued[port] && head[NEW_STORED_BITS-1];
-      assign new_needs_recirc[port] = new_queued[port] ? head[NEW_STORED_BITS-2] : lane_needs_recirc[port];
+      assign new_needs_recirc[port] = new_queued[port] ? head[NEW_STORED_BITS-1] : lane_needs_recirc[port];
       assign new_hairpin[port] = new_queued[port] ? head[DESC_BITS-3] : lane_req[port].hairpin;
-      assign new_req[port] = held ? {head[NEW_STORED_BITS-3 -: 8], 4'd0, head[DESC_BITS-3], PASS_NEW, 1'(port),
-                                     3'd0, head[DESC_BITS-4:0]}
-                                  : lane_req[port];
 
-      // a paired port 1 descriptor never takes the bypass
-      if (port == 0) begin : g_first
-        assign new_valid[port] = new_queued[port] || lane0_here;
-        assign new_ready[port] = port_room[port] && (!new_needs_recirc[port] || recirc_room);
-        assign lane0_go[k] = lane0_here && (new_bypass[port] || room);
-        assign new_push[port] = lane0_here && !new_bypass[port] && room;
-      end else begin : g_second
-        assign new_valid[port] = new_queued[port] || (lane1_here && !paired);
-        assign new_ready[port] = port_room[port] && (!new_needs_recirc[port] || recirc_room)
-                              && (!new_paired[port] || partners != '0);
-        assign lane1_go[k] = lane1_here && !lane1_held && (new_bypass[port] || room);
-        assign new_push[port] = lane1_here && !lane1_held && !new_bypass[port] && room;
+      // the slot field names the slice, which the recirculation unit needs for a park
+      always_comb begin
+        arriving = lane_req[port];
+        arriving.slot = 4'(k);
       end
 
-      assign new_start[port] = new_valid[port] && new_ready[port] && (!new_hairpin[port] || hairpin_grant[k]);
+      assign new_req[port] = held ? {head[NEW_STORED_BITS-2 -: 8], 4'(k), head[DESC_BITS-3], PASS_NEW, 1'(port),
+                                     3'd0, head[DESC_BITS-4:0]}
+                                  : arriving;
+
+      assign new_valid[port] = new_queued[port] || new_here[port];
+      assign new_ready[port] = port_room[port] && (!new_needs_recirc[port] || recirc_room);
+      assign new_go_lane[port] = new_here[port] && (new_bypass[port] || room);
+      assign new_push[port] = new_here[port] && !new_bypass[port] && room;
+
+      // a hairpin needs a credit of its port, an IPv4 opening SYN the slice's pending slot of its port
+      assign new_start[port] = new_valid[port] && new_ready[port]
+                            && (new_hairpin[port] ? hairpin_grant[port][k] : !new_needs_recirc[port] || slot_free[port]);
+
+      // a waiting hairpin takes its credit early, so that it can start in the first cycle with room
+      assign hairpin_wants[port][k] = !hairpin_grant[port][k] && new_valid[port] && new_hairpin[port];
+      assign hairpin_loaded[port][k] = load_new && load_port == 1'(port) && new_hairpin[port];
       assign new_pop[port] = load_new && (port == 0 ? pick0 : pick1) && new_queued[port];
       assign new_bypass[port] = load_new && (port == 0 ? pick0 : pick1) && !new_queued[port];
     end
@@ -346,17 +342,16 @@ module nat_crossbar
     // two-entry recirculation lane
     logic                       lane_push;
     logic                       lane_pop_here;
-    logic [ENTRY_BITS-1:0]      lane_head;
+    logic [SLICE_REQ_BITS-1:0]  lane_head;
     logic [LANE_COUNT_BITS-1:0] lane_count;
     slice_req_t                 lane_req_head;
     logic                       lane_start;
 
     assign lane_push = lane2_here && lane_count < LANE_COUNT_BITS'(LANE_DEPTH);
     assign lane2_go[k] = lane_push;
-    assign second_entered[k] = lane_push && lane_req[2].pass == PASS_SECOND;
 
     nat_fifo #(
-      .WIDTH (ENTRY_BITS),
+      .WIDTH (SLICE_REQ_BITS),
       .DEPTH (LANE_DEPTH),
       .RING  (1'b1)
     ) u_recirc_lane (
@@ -364,19 +359,15 @@ module nat_crossbar
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .push      (lane_push),
-      .push_data (recirc_entry),
+      .push_data (lane_req[2]),
       .pop       (lane_pop_here),
       .head      (lane_head),
       .count     (lane_count)
     );
 
-    assign lane_req_head = slice_req_t'(lane_head[SLICE_REQ_BITS-1:0]);
-    assign lane_start = lane_count != '0
-                     && (lane_req_head.pass == PASS_RETRY || port_room[lane_req_head.port])
-                     && (!lane_head[ENTRY_BITS-1] || recirc_room);
-
-    // a waiting hairpin takes its credit early, so that it can start in the first cycle with room
-    assign hairpin_wants[k] = !hairpin_grant[k] && |(new_valid & new_hairpin);
+    // a second pass sends its verdict through the recirculation unit, so it needs only the result entry
+    assign lane_req_head = slice_req_t'(lane_head);
+    assign lane_start = lane_count != '0 && (lane_req_head.pass == PASS_RETRY || recirc_room);
 
     // the ports take turns, and so do the lane and the new descriptors, when both can start
     assign pick1 = new_start[1] && (!new_start[0] || prefer_port1);
@@ -384,19 +375,12 @@ module nat_crossbar
     assign new_go = |new_start;
     assign load_new = request_free && new_go && (!lane_start || prefer_new);
     assign load_lane = request_free && lane_start && (!new_go || !prefer_new);
-    assign hairpin_loaded[k] = load_new && (pick1 ? new_hairpin[1] : new_hairpin[0]);
     assign lane_pop_here = load_lane;
 
-    // paired port 0 descriptors started ahead of their port 1 partners
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        partners <= '0;
         prefer_port1 <= 1'b0;
       end else begin
-        partners <= partners
-                  + NEW_COUNT_BITS'(load_new && pick0
-                                    && (new_queued[0] ? new_paired[0] : new_flag[0]))
-                  - NEW_COUNT_BITS'(load_new && pick1 && new_paired[1]);
         if (load_new) begin
           prefer_port1 <= pick0;
         end
@@ -406,27 +390,26 @@ module nat_crossbar
     // request register
     slice_req_t  request;
     slice_req_t  load_req;
-    logic        load_port;
-    logic        load_needs_port;
+    logic        load_second;
+    logic        load_hairpin;
     logic        load_needs_recirc;
 
     always_comb begin
       if (load_lane) begin
         load_req = lane_req_head;
-        load_needs_recirc = lane_head[ENTRY_BITS-1];
       end else if (pick1) begin
         load_req = new_req[1];
-        load_needs_recirc = new_needs_recirc[1];
       end else begin
         load_req = new_req[0];
-        load_needs_recirc = new_needs_recirc[0];
       end
     end
 
     // taken from the few bits they need rather than from the wide select, since each new queue
     // holds one port and every new descriptor needs a verdict entry
-    assign load_port = load_lane ? lane_req_head.port : pick1;
-    assign load_needs_port = !load_lane || lane_req_head.pass != PASS_RETRY;
+    assign load_port = pick1;
+    assign load_second = load_lane && lane_req_head.pass == PASS_SECOND;
+    assign load_hairpin = load_new && (pick1 ? new_hairpin[1] : new_hairpin[0]);
+    assign load_needs_recirc = load_lane ? load_second : (pick1 ? new_needs_recirc[1] : new_needs_recirc[0]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -463,11 +446,13 @@ module nat_crossbar
       end
     end
 
-    // requests in flight that reserved both a verdict and a recirculation entry
-    logic [FLIGHT_DEPTH-1:0]         flight_both;
+    // hairpins and second passes in flight, told apart at their results
+    logic [FLIGHT_DEPTH-1:0]         flight_second;
+    logic [FLIGHT_DEPTH-1:0]         flight_hairpin;
     logic [$clog2(FLIGHT_DEPTH)-1:0] flight_write;
     logic [$clog2(FLIGHT_DEPTH)-1:0] flight_read;
-    logic                            result_both;
+    logic                            result_second;
+    logic                            result_hairpin;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -485,13 +470,15 @@ module nat_crossbar
 
     always_ff @(posedge clk) begin
       if (load_new || load_lane) begin
-        flight_both[flight_write] <= load_needs_port && load_needs_recirc;
+        flight_second[flight_write] <= load_second;
+        flight_hairpin[flight_write] <= load_hairpin;
       end
     end
 
-    assign result_both = flight_both[flight_read];
+    assign result_second = flight_second[flight_read];
+    assign result_hairpin = flight_hairpin[flight_read];
 
-    // column register of the results, handle slice filled in for retries
+    // column register of the results, handle slice filled in for verdicts that leave through the recirculation unit
     slice_res_t column_res;
     slice_res_t filled_res;
     verdict_t   filled_verdict;
@@ -499,7 +486,7 @@ module nat_crossbar
     always_comb begin
       filled_res = res_data[k];
       filled_verdict = verdict_t'(res_data[k].payload[VERDICT_BITS-1:0]);
-      if (res_data[k].kind == RESULT_RETRY) begin
+      if (res_data[k].kind == RESULT_RETRY || res_data[k].kind == RESULT_VERDICT) begin
         filled_verdict.handle_slice = 3'(k);
         filled_res.payload[VERDICT_BITS-1:0] = filled_verdict;
       end
@@ -531,14 +518,41 @@ module nat_crossbar
     logic [1:0] column_to_port;
     logic [1:0] release_port;
 
-    assign column_to_port[0] = column_valid && column_res.kind == RESULT_VERDICT && column_res.port == 1'b0;
-    assign column_to_port[1] = column_valid && column_res.kind == RESULT_VERDICT && column_res.port == 1'b1;
-    assign column_to_recirc = column_valid && column_res.kind != RESULT_VERDICT && !column_retry[k];
-    assign release_recirc = column_valid && result_both && column_res.kind == RESULT_VERDICT;
-    assign release_port[0] = column_valid && result_both && column_res.kind != RESULT_VERDICT
-                          && column_res.port == 1'b0;
-    assign release_port[1] = column_valid && result_both && column_res.kind != RESULT_VERDICT
-                          && column_res.port == 1'b1;
+    logic       column_verdict;
+    logic       column_passed_on;
+
+    // a park or a second pass frees the verdict entry of its descriptor, and a
+    // descriptor that could recirculate but made its own verdict frees its result entry
+    assign column_verdict = column_valid && column_res.kind == RESULT_VERDICT && !result_second;
+    assign column_passed_on = column_valid && (column_res.kind == RESULT_SECOND || column_res.kind == RESULT_PARK);
+    assign column_to_port[0] = column_verdict && column_res.port == 1'b0;
+    assign column_to_port[1] = column_verdict && column_res.port == 1'b1;
+    assign column_to_recirc = column_valid && !column_retry[k] && (column_res.kind != RESULT_VERDICT || result_second);
+    assign release_recirc = credit_return[k];
+    assign release_port[0] = column_passed_on && column_res.port == 1'b0;
+    assign release_port[1] = column_passed_on && column_res.port == 1'b1;
+
+    // pending slots, taken by an IPv4 opening SYN and returned by its own
+    // verdict or when its held or drop verdict leaves the recirculation unit
+    for (genvar port = 0; port < 2; port++) begin : g_slot
+      logic slot_take;
+      logic slot_back;
+
+      assign slot_take = load_new && load_port == 1'(port) && load_needs_recirc && !load_hairpin;
+      assign slot_back = (credit_return[k] && !result_hairpin && column_res.port == 1'(port))
+                      || (slot_done[port] && slot_done_slice[port] == 3'(k));
+      assign hairpin_verdict[port][k] = credit_return[k] && result_hairpin && column_res.port == 1'(port);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          slot_free[port] <= 1'b1;
+        end else if (slot_take) begin
+          slot_free[port] <= 1'b0;
+        end else if (slot_back) begin
+          slot_free[port] <= 1'b1;
+        end
+      end
+    end
 
     for (genvar port = 0; port < 2; port++) begin : g_port_queue
       logic                       push;
@@ -583,7 +597,7 @@ module nat_crossbar
       assign port_source_valid[port][k] = count != '0 || column_to_port[port];
       assign port_source_data[port][k] = {1'b0, 4'd0, 3'(k), held ? head : column_stored};
 
-      assign reserve = (load_new || load_lane) && load_needs_port && load_port == 1'(port);
+      assign reserve = load_new && load_port == 1'(port);
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -605,8 +619,6 @@ module nat_crossbar
     logic                         recirc_pop;
     slice_res_t                   recirc_head;
     logic [RESULT_COUNT_BITS-1:0] recirc_count;
-    logic [1:0]                   front_kind;
-    logic                         front_port;
     logic                         recirc_held;
 
     assign recirc_pop = recirc_taken[k] && recirc_count != '0;
@@ -631,16 +643,13 @@ module nat_crossbar
       if (!rst_n) begin
         recirc_held <= 1'b0;
       end else begin
-        recirc_held <= recirc_push || (recirc_held && !recirc_pop);
+        recirc_held <= recirc_push || recirc_count > RESULT_COUNT_BITS'(1) || (recirc_count != '0 && !recirc_pop);
       end
     end
 
-    // offered only when the recirculation unit has room for its kind
-    assign front_kind = (recirc_count != '0) ? recirc_head.kind : column_res.kind;
-    assign front_port = (recirc_count != '0) ? recirc_head.port : column_res.port;
+    // the recirculation unit has room for every result it can be sent
     assign recirc_source_data[k] = (recirc_held && !column_retry[k]) ? recirc_head : column_res;
-    assign recirc_source_valid[k] = (recirc_count != '0 || column_to_recirc)
-                                 && (front_kind == RESULT_SECOND ? second_space : verdict_space[front_port]);
+    assign recirc_source_valid[k] = recirc_count != '0 || column_to_recirc;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -57,7 +57,19 @@ module nat_fifo #(
       );
     end
 
-    assign head = words[read_index];
+    // a depth that is not a power of two selects by compare, since the index never passes the last word
+    if ((1 << INDEX_BITS) == DEPTH) begin : g_full_index
+      assign head = words[read_index];
+    end else begin : g_short_index
+      always_comb begin
+        head = words[0];
+        for (int i = 1; i < DEPTH; i++) begin
+          if (read_index == INDEX_BITS'(i)) begin
+            head = words[i];
+          end
+        end
+      end
+    end
   end else begin : g_line
     logic [COUNT_BITS-1:0] write_slot;
 

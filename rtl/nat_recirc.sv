@@ -1,7 +1,8 @@
 module nat_recirc
   import nat_pkg::*;
 #(
-  parameter int SECOND_DEPTH = 8
+  parameter int SLICES = 8,
+  parameter int CREDITS = 8
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -12,8 +13,6 @@ module nat_recirc
 
   input  logic                    result_valid,
   input  slice_res_t              result,
-  output logic                    second_space,
-  output logic [1:0]              verdict_space,
 
   output logic                    lane_valid,
   output slice_req_t              lane_req,
@@ -24,6 +23,9 @@ module nat_recirc
   output logic [1:0]              verdict_held,
   output logic [3:0]              verdict_slot [2],
   input  logic [1:0]              verdict_pop,
+  output logic [1:0]              slot_done,
+  output logic [2:0]              slot_done_slice [2],
+  output logic [1:0]              credit_done,
 
   input  logic [1:0]              held_done,
   input  logic [3:0]              held_done_slot [2],
@@ -35,15 +37,20 @@ module nat_recirc
 );
 
   localparam int ENTRIES = 16;
-  localparam int VERDICT_DEPTH = 2;
+
+  // a second pass for every hairpin credit of both ports, and a verdict entry
+  // for every pending slot and hairpin credit of the port and for one retry
+  localparam int SECOND_DEPTH = 2 * CREDITS;
+  localparam int VERDICT_DEPTH = SLICES + CREDITS + 1;
   localparam int SECOND_COUNT_BITS = $clog2(SECOND_DEPTH + 1);
   localparam int VERDICT_COUNT_BITS = $clog2(VERDICT_DEPTH + 1);
-  localparam int QUEUED_BITS = 1 + 4 + VERDICT_BITS;
+  localparam int QUEUED_BITS = 2 + 3 + 1 + 4 + VERDICT_BITS;
 
   // result decode
   logic       take_second;
   logic       take_park;
   logic       take_retry;
+  logic       take_verdict;
   verdict_t   retry_verdict;
   logic       retry_final;
   logic       retry_expired;
@@ -51,6 +58,7 @@ module nat_recirc
   assign take_second = result_valid && result.kind == RESULT_SECOND;
   assign take_park = result_valid && result.kind == RESULT_PARK;
   assign take_retry = result_valid && result.kind == RESULT_RETRY;
+  assign take_verdict = result_valid && result.kind == RESULT_VERDICT;
   assign retry_verdict = verdict_t'(result.payload[VERDICT_BITS-1:0]);
 
   // pending table state
@@ -124,12 +132,13 @@ module nat_recirc
     end
   end
 
+  // a second pass's verdict arrives made
   always_comb begin
-    made_valid = take_park || (take_retry && (retry_final || retry_expired));
+    made_valid = take_park || take_verdict || (take_retry && (retry_final || retry_expired));
     made_held = take_park && free_found;
     if (take_park) begin
       made_verdict = park_verdict;
-    end else if (retry_final) begin
+    end else if (take_verdict || retry_final) begin
       made_verdict = retry_verdict;
     end else begin
       made_verdict = '0;
@@ -143,28 +152,29 @@ module nat_recirc
   end
 
   // verdict queues, one per port
-  logic [VERDICT_COUNT_BITS-1:0] verdict_count [2];
-  logic [1:0]                    verdict_kept;
-  logic [1:0]                    verdict_clear;
+  logic [1:0] retry_room;
 
-  // one retry in flight, holding an entry of its port's verdict queue from its choice to its result
+  // one retry in flight, with the retry entry of its port's verdict queue kept for its result
   logic retry_busy;
-  logic retry_busy_port;
   logic retry_port;
   logic retry_found;
   logic retry_go;
 
-  assign verdict_kept[0] = retry_busy ? !retry_busy_port : retry_found && !retry_port;
-  assign verdict_kept[1] = retry_busy ? retry_busy_port : retry_found && retry_port;
-
-  // verdict queues, no bypass
   for (genvar port = 0; port < 2; port++) begin : g_verdict
-    logic                   push;
-    logic [QUEUED_BITS-1:0] made_entry;
-    logic [QUEUED_BITS-1:0] head;
+    logic                          push;
+    logic                          pop;
+    logic [QUEUED_BITS-1:0]        made_entry;
+    logic [QUEUED_BITS-1:0]        head;
+    logic [VERDICT_COUNT_BITS-1:0] count;
+    logic                          head_retry;
+    logic                          head_credit;
+    logic                          retry_queued;
 
+    // a park's slot field names its slice, a retry's its pending entry
     assign push = made_valid && result.port == 1'(port);
-    assign made_entry = {made_held, take_park ? free_slot : result.slot, made_verdict};
+    assign pop = verdict_pop[port] && count != '0;
+    assign made_entry = {take_retry, take_verdict, result.slot[2:0], made_held, take_park ? free_slot : result.slot,
+                         made_verdict};
 
     nat_fifo #(
       .WIDTH (QUEUED_BITS),
@@ -176,27 +186,41 @@ module nat_recirc
       .scan_en   (scan_en),
       .push      (push),
       .push_data (made_entry),
-      .pop       (verdict_pop[port] && verdict_count[port] != '0),
+      .pop       (pop),
       .head      (head),
-      .count     (verdict_count[port])
+      .count     (count)
     );
 
-    assign verdict_valid[port] = verdict_count[port] != '0;
-    assign verdict_held[port] = head[QUEUED_BITS-1];
+    assign head_retry = head[QUEUED_BITS-1];
+    assign head_credit = head[QUEUED_BITS-2];
+    assign verdict_valid[port] = count != '0;
+    assign verdict_held[port] = head[VERDICT_BITS+4];
     assign verdict_slot[port] = head[VERDICT_BITS+3:VERDICT_BITS];
     assign verdict_data[port] = head[VERDICT_BITS-1:0];
 
-    // room also for the result waiting in the input register and for the retry's result
-    logic incoming;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        retry_queued <= 1'b0;
+        slot_done[port] <= 1'b0;
+        credit_done[port] <= 1'b0;
+      end else begin
+        if (push && take_retry) begin
+          retry_queued <= 1'b1;
+        end else if (pop && head_retry) begin
+          retry_queued <= 1'b0;
+        end
+        slot_done[port] <= pop && !head_retry && !head_credit;
+        credit_done[port] <= pop && head_credit;
+      end
+    end
 
-    assign incoming = result_valid && result.kind != RESULT_SECOND && result.port == 1'(port);
-    assign verdict_space[port] = (VERDICT_COUNT_BITS+1)'(verdict_count[port])
-                               + (VERDICT_COUNT_BITS+1)'(incoming)
-                               + (VERDICT_COUNT_BITS+1)'(verdict_kept[port])
-                               < (VERDICT_COUNT_BITS+1)'(VERDICT_DEPTH);
+    always_ff @(posedge clk) begin
+      if (pop) begin
+        slot_done_slice[port] <= head[VERDICT_BITS+7:VERDICT_BITS+5];
+      end
+    end
 
-    // the crossbar may take one more result in the cycle a retry leaves
-    assign verdict_clear[port] = verdict_count[port] == '0 && !incoming;
+    assign retry_room[port] = !retry_queued;
   end
 
   // second passes
@@ -217,8 +241,6 @@ module nat_recirc
     .head      (second_head),
     .count     (second_count)
   );
-
-  assign second_space = second_count + SECOND_COUNT_BITS'(take_second) < SECOND_COUNT_BITS'(SECOND_DEPTH);
 
   // lane to the ingress, taking second passes and retries in turn
   logic       prefer_retry;
@@ -263,8 +285,12 @@ module nat_recirc
   logic               next_found;
   logic [3:0]         next_slot;
 
-  assign next_grant = send_retry ? rotate_first(entry_due & ~retry_grant, after_grant(retry_grant))
-                                 : rotate_first(entry_due, retry_above);
+  // entries of a port whose retry entry is taken wait, so a held port never stops the other's retries
+  logic [ENTRIES-1:0] entry_open;
+
+  assign entry_open = entry_due & ((entry_port & {ENTRIES{retry_room[1]}}) | (~entry_port & {ENTRIES{retry_room[0]}}));
+  assign next_grant = send_retry ? rotate_first(entry_open & ~retry_grant, after_grant(retry_grant))
+                                 : rotate_first(entry_open, retry_above);
   assign next_found = |next_grant;
 
   always_comb begin
@@ -276,7 +302,7 @@ module nat_recirc
     end
   end
 
-  assign retry_go = retry_found && !retry_busy && verdict_clear[retry_port];
+  assign retry_go = retry_found && !retry_busy && retry_room[retry_port];
   assign lane_valid = second_count != '0 || retry_go;
   assign send_second = second_count != '0 && !(retry_go && prefer_retry);
   assign second_pop = lane_ready && send_second;
@@ -305,7 +331,6 @@ module nat_recirc
       retry_slot <= 4'd0;
       retry_port <= 1'b0;
       retry_busy <= 1'b0;
-      retry_busy_port <= 1'b0;
     end else begin
       retry_grant <= next_grant;
       retry_found <= next_found;
@@ -313,7 +338,6 @@ module nat_recirc
       retry_port <= entry_port[next_slot];
       if (send_retry) begin
         retry_busy <= 1'b1;
-        retry_busy_port <= retry_port;
       end else if (take_retry) begin
         retry_busy <= 1'b0;
       end

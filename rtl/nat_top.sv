@@ -46,6 +46,7 @@ module nat_top
   output logic [16+4*SLICES-1:0]  scan_out
 );
 
+  // hairpin credits of each port
   localparam int CREDITS = 8;
 
   // core reset through a synchronizer and two plain flops
@@ -213,8 +214,6 @@ module nat_top
   // recirculation and pending SYN table
   logic                    result_valid;
   slice_res_t              result;
-  logic                    second_space;
-  logic [1:0]              verdict_space;
   logic [1:0]              recirc_verdict_valid;
   logic [VERDICT_BITS-1:0] recirc_verdict_data [2];
   logic [1:0]              recirc_verdict_held;
@@ -222,13 +221,17 @@ module nat_top
   logic [1:0]              recirc_verdict_pop;
   logic [1:0]              held_done;
   logic [3:0]              held_done_slot [2];
+  logic [1:0]              slot_done;
+  logic [2:0]              slot_done_slice [2];
+  logic [1:0]              credit_done;
   logic                    held_event;
   logic                    full_event;
   logic                    expiry_event;
   logic                    second_event;
 
   nat_recirc #(
-    .SECOND_DEPTH (CREDITS)
+    .SLICES  (SLICES),
+    .CREDITS (CREDITS)
   ) u_recirc (
     .clk            (clk),
     .rst_n          (recirc_rst_n),
@@ -238,8 +241,6 @@ module nat_top
     .retry_interval (retry_interval),
     .result_valid   (result_valid),
     .result         (result),
-    .second_space   (second_space),
-    .verdict_space  (verdict_space),
     .lane_valid     (recirc_valid),
     .lane_req       (recirc_req),
     .lane_ready     (recirc_ready),
@@ -250,6 +251,9 @@ module nat_top
     .verdict_pop    (recirc_verdict_pop),
     .held_done      (held_done),
     .held_done_slot (held_done_slot),
+    .slot_done      (slot_done),
+    .slot_done_slice (slot_done_slice),
+    .credit_done    (credit_done),
     .held_event     (held_event),
     .full_event     (full_event),
     .expiry_event   (expiry_event),
@@ -304,8 +308,6 @@ module nat_top
     .recirc_credit        (recirc_credit),
     .result_valid         (result_valid),
     .result               (result),
-    .second_space         (second_space),
-    .verdict_space        (verdict_space),
     .recirc_verdict_valid (recirc_verdict_valid),
     .recirc_verdict_data  (recirc_verdict_data),
     .recirc_verdict_held  (recirc_verdict_held),
@@ -313,6 +315,9 @@ module nat_top
     .recirc_verdict_pop   (recirc_verdict_pop),
     .held_done            (held_done),
     .held_done_slot       (held_done_slot),
+    .slot_done            (slot_done),
+    .slot_done_slice      (slot_done_slice),
+    .credit_done          (credit_done),
     .accepted             (accepted),
     .held_event           (held_event),
     .full_event           (full_event),

@@ -397,7 +397,8 @@ module slice_tcp
       recirc_credit <= 1'b0;
     end else begin
       res_valid <= stage_five;
-      recirc_credit <= stage_five & hairpin & ~forward;
+      recirc_credit <= stage_five & (hairpin | (stage_request.pass == PASS_NEW & from_v4 & opening_syn))
+                     & result.kind == RESULT_VERDICT;
     end
   end
 
