@@ -22,18 +22,29 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # scan chains and streams
+# chain 0 holds the register domain's flops, so its two ports count from cfg_clk
 set clk_outside [at_mean_arrival clk]
-set clk_inputs [get_ports {scan_in* desc*_valid desc*_data* verdict*_ready}]
-set clk_outputs [get_ports {scan_out* desc*_ready verdict*_valid verdict*_data*}]
+set clk_inputs [get_ports {desc*_valid desc*_data* verdict*_ready}]
+set clk_outputs [get_ports {desc*_ready verdict*_valid verdict*_data*}]
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne "scan_in\[0\]"} {
+    lappend clk_inputs $port
+  }
+}
+foreach port [get_ports scan_out*] {
+  if {[get_full_name $port] ne "scan_out\[0\]"} {
+    lappend clk_outputs $port
+  }
+}
 set_input_delay {*}$clk_outside -max 3000 $clk_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_inputs
 set_output_delay {*}$clk_outside -max 3000 $clk_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_outputs
 
-# axi4-lite
+# axi4-lite and chain 0
 set cfg_outside [at_mean_arrival cfg_clk]
-set axi_inputs [get_ports {cfg_awvalid cfg_awaddr* cfg_wvalid cfg_wdata* cfg_wstrb* cfg_bready cfg_arvalid cfg_araddr* cfg_rready}]
-set axi_outputs [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_bresp* cfg_arready cfg_rvalid cfg_rdata* cfg_rresp*}]
+set axi_inputs [get_ports {cfg_awvalid cfg_awaddr* cfg_wvalid cfg_wdata* cfg_wstrb* cfg_bready cfg_arvalid cfg_araddr* cfg_rready scan_in[0]}]
+set axi_outputs [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_bresp* cfg_arready cfg_rvalid cfg_rdata* cfg_rresp* scan_out[0]}]
 set_input_delay {*}$cfg_outside -max 3000 $axi_inputs
 set_input_delay {*}$cfg_outside -min 0 $axi_inputs
 set_output_delay {*}$cfg_outside -max 3000 $axi_outputs
