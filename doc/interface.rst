@@ -386,7 +386,8 @@ west to east.
    * - ``recirc_credit``
      - out
      - 1
-     - one-cycle pulse when a hairpinned request ends with its own verdict
+     - one-cycle pulse with the verdict of a new hairpinned request or a new
+       IPv4-side opening SYN
    * - ``time_now``
      - in
      - 16
@@ -677,12 +678,10 @@ Where requests meet
        before. Their verdicts leave in that order unless one is hairpinned or
        parked.
    * - Descriptors of one session, or of one set, on both ports
-     - The ingress lanes pop independently, so under load the two can reach
-       their slice in either order, and the one processed second sees the
-       first's update. Only when both reach the crossbar in the same cycle is
-       port 0 processed first, so of two opening SYNs for one free way, port
-       0's is inserted and port 1's gets ``REASON_SET_FULL``, or hits if it is
-       the same session.
+     - Order free, also when both reach the crossbar in the same cycle. The
+       one processed second sees the first's update, so of two opening SYNs
+       for one free way either may be inserted, and the other gets
+       ``REASON_SET_FULL``, or hits if it is the same session.
    * - Descriptors of both ports for one slice
      - Taken in turn when both can start.
    * - Verdicts of different sessions

@@ -165,14 +165,15 @@ Units
      - top
      - per slice a two-entry new-descriptor queue for each port with a bypass
        into the request register, a two-entry recirculation lane, the request
-       register, result queues of four entries for each verdict port and one
-       entry for the recirculation unit, the credit pool, a verdict arbiter per
-       port, and register stages for the shared signals near each slice column
+       register, result queues of four entries for each verdict port and two
+       entries for the recirculation unit, and a pending slot for each port;
+       the hairpin credits of each port, a verdict arbiter per port, and
+       register stages for the shared signals near each slice column
    * - ``nat_recirc``
      - top
-     - second-pass queue of eight entries, pending-SYN table of 16 entries,
-       verdict queues of two entries per port for held, final and reject
-       verdicts
+     - second-pass queue of 16 entries, pending-SYN table of 16 entries, and
+       for each port a verdict queue of ``SLICES + 9`` entries for held, drop,
+       final, reject and second-pass verdicts
    * - ``nat_regs``
      - top
      - AXI4-Lite slave, configuration registers and counter read-out, in
@@ -438,8 +439,9 @@ session update and sends ``RESULT_SECOND`` instead, which carries the
 descriptor with ``nat_addr`` and ``remote_addr`` exchanged, ``nat_port`` and
 ``remote_port`` exchanged and ``dir = 1``. The recirculation unit queues it and feeds it through
 the recirculation lane of the ingress into the target slice's recirculation
-lane, and the second pass makes the verdict. If the outbound pass drops, it
-makes its own verdict, sends no second pass and returns its credit. A second
+lane, and the second pass makes the verdict, which returns through the
+recirculation unit. If the outbound pass drops, it makes its own verdict,
+sends no second pass and returns its credit. A second
 pass never hairpins again, and a second-pass SYN that misses is inserted in
 state ``V4_INIT`` rather than parked, because its outbound pass has shown that
 the connection starts inside.
@@ -453,9 +455,10 @@ instead. An entry's retry interval starts when its held verdict has left its
 verdict port, and the entry is retried with ``PASS_RETRY`` and its slot number
 each time ``RETRY_INTERVAL`` cycles have passed. The table has at most one
 retry in flight, and entries that are due take turns. A retry is sent only
-when the recirculation unit's verdict queue for its port is empty, and it
-keeps an entry of that queue until its result returns. An entry with a retry
-in flight is neither retried nor expired. When the retry's result returns:
+while the retry entry of its port's verdict queue is free, and it keeps that
+entry until its result returns, so due entries of a port whose entry is taken
+wait and the other port's entries go ahead. An entry with a retry in flight is
+neither retried nor expired. When the retry's result returns:
 
 * A verdict with a reason other than ``REASON_MISS`` (a hit, possibly dropped
   for its window) goes to the entry's port and frees the entry.
@@ -470,62 +473,69 @@ final verdict on the same port.
 Credits and queues
 ------------------
 
-The crossbar reserves space in every result queue that a request's result may
-need before it raises ``req_valid``, so a slice result is never refused and
-the slice has no ``res_ready``. A new hairpinned descriptor needs a verdict
-entry and a recirculation entry, a new IPv4-side opening SYN needs both as
-well, and second passes and other new descriptors need a verdict entry. A retry
-reserves nothing, because only one retry is in flight and its result bypasses
-the recirculation result queue, going to the recirculation unit ahead of the
-queued results. The reservation the result did not use is released when the
-result leaves the slice.
+The crossbar reserves space for every result that a request may give before
+it raises ``req_valid``, so a slice result is never refused and the slice has
+no ``res_ready``. A new descriptor reserves an entry in its slice's result
+queue for its port. A new hairpinned descriptor and a new IPv4-side opening SYN
+also reserve one of the slice's two recirculation result entries, and so does
+every second pass, whose verdict goes through that entry to the recirculation
+unit. A retry reserves nothing, because only one retry is in flight and its
+result goes to the recirculation unit ahead of the queued results. The
+reservation that the result did not use is released when the result leaves the
+slice.
 
-A new hairpinned descriptor is sent to a slice only while the crossbar holds a
-recirculation credit for it. There are eight credits, shared by all slices. A
-hairpinned descriptor waiting at the head of its new-descriptor queue takes a
-credit as soon as one is granted, and its slice keeps that credit until the
-descriptor starts, so the descriptor can start in the first cycle in which its
-result entries are free and the alternation with the recirculation lane
-applies. A credit returns when its second pass enters a recirculation lane, or
-when the slice pulses ``recirc_credit`` because the outbound pass made its own
-verdict. The recirculation queue of ``nat_recirc`` holds one second pass for
-every credit (eight entries).
+The results that the recirculation unit is sent all have a place reserved
+before their descriptor starts, so it takes every one at once:
 
-Each slice has a new-descriptor queue for each port, so a verdict port that
-is not ready holds back only its own descriptors, and a recirculation lane of
-two entries that new descriptors never use. The two ports take turns when both
-can start, and so do the lane and the new descriptors. The ingress lanes pop
-independently, so under load descriptors of one set from the two ports can
-reach a slice in either order. Only when a port 0 and a port 1 descriptor of
-one set reach the crossbar in the same cycle is the order fixed, with port 0
-first.
+* A new hairpinned descriptor starts only while its slice holds a hairpin
+  credit of its port. Each port has eight. A hairpin waiting at the head of
+  its new-descriptor queue takes a credit as soon as one is granted, one slice
+  a cycle for each port, and its slice keeps the credit until the descriptor
+  starts. The credit returns when the outbound pass makes its own verdict, or
+  when the second pass's verdict leaves the recirculation unit for its verdict
+  port.
+* A new IPv4-side opening SYN starts only while its slice's pending slot for
+  its port is free, and takes it. The slot returns with the SYN's own verdict,
+  or when its held verdict or ``REASON_PENDING_FULL`` drop leaves the
+  recirculation unit.
+* The second-pass queue holds one second pass for every credit of both ports
+  (16). Each verdict queue holds one verdict for every pending slot and every
+  credit of its port and one for a retry (``SLICES + 9``).
 
-The recirculation unit keeps at most one retry in flight. Before sending it,
-the unit waits until the verdict queue of the entry's port and its input
-register hold nothing for that port, and it keeps one entry of that queue free
-until the retry's result returns. A retry therefore reserves no result entry in
-the crossbar, and its result is taken from the slice's column register ahead
-of all other results.
+The slice pulses ``recirc_credit`` with the verdict of a descriptor that could
+have recirculated (a hairpinned outbound pass or an IPv4-side opening SYN), so
+the crossbar frees its recirculation result entry and its credit or slot.
 
-The loop cannot deadlock or starve, for these reasons:
+Each slice has a new-descriptor queue for each port and a recirculation lane
+of two entries that new descriptors never use. The two ports take turns when
+both can start, and so do the lane and the new descriptors. The ingress lanes
+pop independently, so descriptors of one set from the two ports reach a slice
+in either order, and the order in which they start is free, also when both
+reach the crossbar in the same cycle. Descriptors of one port start in the
+order accepted, so a new descriptor waits behind a hairpin or an IPv4-side
+opening SYN of its port and slice that waits for a credit or the slot.
+
+A verdict port that is never ready stops only its own descriptors. Its result
+queues, then its new-descriptor queues and its ingress lane fill, and its
+credits, slots and verdict queue in the recirculation unit end held by its own
+results. No resource shared by the two ports waits for a verdict port:
+
+* A second pass needs only a recirculation result entry of its slice, whose
+  results the recirculation unit takes at once, so the recirculation lanes and
+  the ingress recirculation lane drain whatever the verdict ports do.
+* A park is always taken, and its verdict uses its slot's queue entry.
+* A retry of the held port is never started once its retry entry is taken,
+  and the retry choice passes over that port's entries.
+
+The loop cannot deadlock or starve with both ports ready, for these reasons:
 
 * A retry waits only for the request register, which the alternation gives it.
-* A second pass needs only a verdict entry, and verdict queues drain whenever
-  the verdict ports take transfers.
-* The recirculation queue has an entry for every credit, and every second pass
-  between its slice and its lane holds a credit, as does every waiting
-  hairpinned descriptor, so the queue always has room for a second pass.
-* The recirculation result entry of a slice is held only by a second pass, a
-  park or a verdict, each of which leaves for the recirculation queue or a
-  verdict queue, so a new descriptor that waits for it gets it in bounded time.
+* A second pass waits only for a recirculation result entry, and every
+  result in those entries is taken in bounded time.
+* A credit or slot is held by one descriptor until its verdict leaves, and
+  verdict queues drain whenever their ports take transfers.
 * A park and a retry result end in the pending table or in a verdict, and the
   table drops when it is full.
-
-An earlier form of this loop granted a credit for one cycle only and let
-retries take the slice's single recirculation result entry. The testbench's
-``retry_behind_second_pass`` test (retries every cycle into a slice that also
-takes most second passes) then starved the waiting hairpins for ever, and the
-ingress lanes filled behind them. The rules above remove that case.
 
 The protocol model below checks this argument at its smallest size.
 
