@@ -369,7 +369,8 @@ module nat_crossbar
     assign lane_req_head = slice_req_t'(lane_head);
     assign lane_start = lane_count != '0 && (lane_req_head.pass == PASS_RETRY || recirc_room);
 
-    // the ports take turns, and so do the lane and the new descriptors, when both can start
+    // the ports take turns, and so do the lane and the new descriptors; a turn passes only when the
+    // other side could have started, so loads that need no result entry never put a hairpin behind the lane
     assign pick1 = new_start[1] && (!new_start[0] || prefer_port1);
     assign pick0 = new_start[0] && !pick1;
     assign new_go = |new_start;
@@ -417,9 +418,9 @@ module nat_crossbar
         prefer_new <= 1'b1;
       end else begin
         req_valid[k] <= load_new || load_lane || (req_valid[k] && !req_ready[k]);
-        if (load_new) begin
+        if (load_new && lane_start) begin
           prefer_new <= 1'b0;
-        end else if (load_lane) begin
+        end else if (load_lane && new_go) begin
           prefer_new <= 1'b1;
         end
       end

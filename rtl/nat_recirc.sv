@@ -70,17 +70,17 @@ module nat_recirc
   logic [15:0]        entry_timer [ENTRIES];
   desc_t              entry_desc [ENTRIES];
 
-  // free entry for a park
+  // free entry for a park, in its port's half of the table so that a held port keeps its own parks
   logic       free_found;
   logic [3:0] free_slot;
 
   always_comb begin
     free_found = 1'b0;
     free_slot = 4'd0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (!entry_valid[i]) begin
+    for (int i = ENTRIES / 2 - 1; i >= 0; i--) begin
+      if (!entry_valid[{result.port, 3'(i)}]) begin
         free_found = 1'b1;
-        free_slot = 4'(i);
+        free_slot = {result.port, 3'(i)};
       end
     end
   end
@@ -406,20 +406,19 @@ module nat_recirc
       end
     end
 
-    logic        port;
     desc_t       parked;
 
     gated_register #(
-      .WIDTH (1 + $bits(desc_t))
+      .WIDTH ($bits(desc_t))
     ) u_entry (
       .clk     (clk),
       .enable  (park_here),
       .scan_en (scan_en),
-      .d       ({result.port, park_desc}),
-      .q       ({port, parked})
+      .d       (park_desc),
+      .q       (parked)
     );
 
-    assign entry_port[i] = port;
+    assign entry_port[i] = 1'(i / (ENTRIES / 2));
     assign entry_desc[i] = parked;
 
     // ticks since the park
