@@ -302,7 +302,7 @@ Verdict
    * - ``REASON_PENDING_FULL``
      - 6
      - drop
-     - IPv4 SYN found the pending table full
+     - IPv4 SYN found its port's eight pending entries in use
    * - ``REASON_SYN_TIMEOUT``
      - 7
      - reject
@@ -696,9 +696,9 @@ Where requests meet
        be found or not, depending on whether the sweeper reached its set first.
    * - An opening SYN into a full set
      - Dropped with ``REASON_SET_FULL``. No session is replaced.
-   * - Two parked SYNs and one free pending entry
+   * - Two parked SYNs of one port and one free pending entry of that port
      - The first to reach the recirculation unit is parked, the other gets
-       ``REASON_PENDING_FULL``.
+       ``REASON_PENDING_FULL``. Parks of the other port use its own entries.
    * - A retry against the SYN timeout
      - Decided on the retry's result. A hit gives the final verdict of the
        hit even after ``TIMEOUT_SYN`` has passed. A miss gives a reject once

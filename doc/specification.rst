@@ -171,7 +171,8 @@ Units
        register stages for the shared signals near each slice column
    * - ``nat_recirc``
      - top
-     - second-pass queue of 16 entries, pending-SYN table of 16 entries, and
+     - second-pass queue of 16 entries, pending-SYN table of eight entries for
+       each port, and
        for each port a verdict queue of ``SLICES + 9`` entries for held, drop,
        final, reject and second-pass verdicts
    * - ``nat_regs``
@@ -447,11 +448,13 @@ state ``V4_INIT`` rather than parked, because its outbound pass has shown that
 the connection starts inside.
 
 A new opening SYN from the IPv4 side that misses is parked. The recirculation
-unit stores it in a free entry of the 16-entry pending table, where a counter
-starts counting the ticks of ``time_now`` since the park, and sends a held
-verdict (``ACTION_HELD``, ``REASON_PARKED``, states ``CLOSED``, handle fields
-0) at once. If the table is full it sends a drop with ``REASON_PENDING_FULL``
-instead. An entry's retry interval starts when its held verdict has left its
+unit stores it in a free entry of the pending table, where a counter starts
+counting the ticks of ``time_now`` since the park, and sends a held verdict
+(``ACTION_HELD``, ``REASON_PARKED``, states ``CLOSED``, handle fields 0) at
+once. The table has eight entries for each port (entries 0 to 7 for port 0, 8
+to 15 for port 1), so a port whose verdicts are not taken fills only its own.
+If the port's eight entries are in use the unit sends a drop with
+``REASON_PENDING_FULL`` instead. An entry's retry interval starts when its held verdict has left its
 verdict port, and the entry is retried with ``PASS_RETRY`` and its slot number
 each time ``RETRY_INTERVAL`` cycles have passed. The table has at most one
 retry in flight, and entries that are due take turns. A retry is sent only
@@ -523,7 +526,8 @@ results. No resource shared by the two ports waits for a verdict port:
 * A second pass needs only a recirculation result entry of its slice, whose
   results the recirculation unit takes at once, so the recirculation lanes and
   the ingress recirculation lane drain whatever the verdict ports do.
-* A park is always taken, and its verdict uses its slot's queue entry.
+* A park is always taken, and its verdict uses its slot's queue entry. Each
+  port parks in its own eight pending entries.
 * A retry of the held port is never started once its retry entry is taken,
   and the retry choice passes over that port's entries.
 
@@ -535,7 +539,7 @@ The loop cannot deadlock or starve with both ports ready, for these reasons:
 * A credit or slot is held by one descriptor until its verdict leaves, and
   verdict queues drain whenever their ports take transfers.
 * A park and a retry result end in the pending table or in a verdict, and the
-  table drops when it is full.
+  table drops a port's parks when that port's entries are in use.
 
 The protocol model below checks this argument at its smallest size.
 
