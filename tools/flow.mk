@@ -222,8 +222,11 @@ handoff_sdc = $(foreach mode,func shift,$(foreach corner,ss ff tt,$(BUILD_DIR)/$
 nat_slice-handoff-views: nat_slice-abstract $(BUILD_DIR)/nat_slice/extracted.spef $(call handoff_sdc,nat_slice)
 nat_top-handoff-views: nat_top-abstract $(BUILD_DIR)/nat_top/extracted.spef $(call handoff_sdc,nat_top)
 
-# floorplan and scan targets of a placed database: $(1) level, $(2) database
+# floorplan and scan targets of a placed database: $(1) level, $(2) database,
+# $(3) constraints of each mode in place of the level's own
 check_floorplan = CHECK_DESIGN=$(2) TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(LEFS_$(1))" \
+  LIB_FILES="$(call corner_libs,SS) $(LIBS_$(1))" \
+  SDC_FILES="$(or $(3),$(SDC_$(1)) $(subst _func.sdc,_shift.sdc,$(SDC_$(1))))" \
   $(PNR) scripts/check_floorplan.tcl
 
 # the floorplan check on a deliberately broken copy of the placed slice
