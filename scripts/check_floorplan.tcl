@@ -363,10 +363,10 @@ proc chain_step {net} {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
-        return [list flop [[$inst findITerm QN] getNet]]
+        return [list flop [[$inst findITerm QN] getNet] $inst]
       }
       if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
-        return [list block [[$inst findITerm "scan_out\[$index\]"] getNet]]
+        return [list block [[$inst findITerm "scan_out\[$index\]"] getNet] $inst]
       }
     }
     foreach port [$current getBTerms] {
@@ -386,19 +386,26 @@ proc chain_step {net} {
   return {stop ""}
 }
 
+# flops on a chain, the port it ends at, and its first and last flop or slice
 proc follow_chain {net} {
   set flops 0
+  set first ""
+  set last ""
   while {$net ne "NULL" && $flops < 100000} {
-    lassign [chain_step $net] kind next
+    lassign [chain_step $net] kind next inst
     switch $kind {
       flop { incr flops }
       block {}
-      end { return [list $flops $next] }
-      default { return [list $flops ""] }
+      end { return [list $flops $next $first $last] }
+      default { return [list $flops "" $first $last] }
     }
+    if {$first eq ""} {
+      set first $inst
+    }
+    set last $inst
     set net $next
   }
-  return [list $flops ""]
+  return [list $flops "" $first $last]
 }
 
 # scan chains
@@ -414,12 +421,14 @@ foreach inst [$block getInsts] {
 }
 set complete 0
 set lengths {}
+set chain_ends {}
 foreach port [bus_bits scan_in] {
   set index [regsub {.*\[(\d+)\]$} $port {\1}]
   if {$index >= $chains} {
     continue
   }
-  lassign [follow_chain [[$block findBTerm $port] getNet]] length end
+  lassign [follow_chain [[$block findBTerm $port] getNet]] length end first last
+  dict set chain_ends $index [list $first $last]
   if {$end eq "scan_out\[$index\]" && $length > 0} {
     incr complete
     lappend lengths $length
@@ -431,7 +440,8 @@ foreach port [bus_bits scan_in] {
   if {$index < $chains} {
     continue
   }
-  lassign [follow_chain [[$block findBTerm $port] getNet]] length end
+  lassign [follow_chain [[$block findBTerm $port] getNet]] length end first last
+  dict set chain_ends $index [list $first $last]
   if {$end eq "scan_out\[$index\]"} {
     incr through
   }
@@ -445,6 +455,57 @@ result scan-chains [expr {$complete == $chains && $stitched == $scan_flops && $t
   "$complete of $chains own chains from scan_in to scan_out holding $stitched flops\
    (lengths [expr {[llength $lengths] ? "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]" : "none"}]),\
    $through of $expected_through chains through slices"
+
+# scan port delays against the clock at their end of each chain, in each mode
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+set mismatched {}
+set compared 0
+foreach sdc $::env(SDC_FILES) {
+  set mode [regsub "^${level}_" [file rootname [file tail $sdc]] {}]
+  set_mode $mode
+  read_sdc $sdc
+  define_scene $mode -mode $mode -liberty $::env(LIB_FILES)
+
+  # Port delays are read back from the timer, not from a path report, because
+  # the functional constraints cut every path from and to the scan ports.
+  close [file tempfile written .sdc]
+  write_sdc $written
+  set stream [open $written]
+  set port_clocks {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* \[get_ports \{(scan_(?:in|out)\[\d+\])\}\]$} \
+        $line -> clock port]} {
+      dict set port_clocks $port $clock 1
+    }
+  }
+  close $stream
+  file delete $written
+
+  set register_clocks {}
+  foreach clock [all_clocks] {
+    foreach cell [all_registers -clock $clock -cells] {
+      dict set register_clocks [[sta::sta_to_db_inst $cell] getName] [get_name $clock] 1
+    }
+  }
+
+  dict for {index ends} $chain_ends {
+    foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] inst $ends {
+      set port_clock [expr {[dict exists $port_clocks $port] ? [lsort [dict keys [dict get $port_clocks $port]]] : "none"}]
+      set end_clock none
+      if {$inst ne "" && [dict exists $register_clocks [$inst getName]]} {
+        set end_clock [lsort [dict keys [dict get $register_clocks [$inst getName]]]]
+      }
+      incr compared
+      if {$port_clock ne $end_clock || $port_clock eq "none"} {
+        lappend mismatched "$port ($mode: $port_clock, chain $end_clock)"
+      }
+    }
+  }
+}
+result scan-clocks [expr {$compared > 0 && ![llength $mismatched]}] \
+  "[llength $mismatched] of $compared scan port delays in [llength $::env(SDC_FILES)] modes on another clock than the flop or slice at their end of the chain [lrange $mismatched 0 3]"
 
 if {$failures} {
   puts "$failures checks failed"
