@@ -13,7 +13,7 @@ SIGNOFF_CORES ?= 14
 SIGNOFF_FLAGS ?=
 
 .PHONY: all check bench bench-slice bench-top coverage early early-slice early-top \
-  floorplan-check floorplan-slice floorplan-top floorplan-broken pictures model signoff signoff-slice signoff-top \
+  floorplan-check floorplan-slice floorplan-top floorplan-broken floorplan-broken-scan pictures model signoff signoff-slice signoff-top \
   gate-broken bump-sources macro-power power-groups ir-maps handoff handoff-broken
 
 all: nat_top-final
@@ -51,7 +51,7 @@ gate-broken: $(BUILD_DIR)/nat_slice/final.odb $(BUILD_DIR)/nat_slice/extracted.s
 	@grep -q "nets are unrouted" $(BUILD_DIR)/nat_slice/broken_gate.log
 
 # floorplan and scan targets on the placed databases
-floorplan-check: floorplan-slice floorplan-top floorplan-broken
+floorplan-check: floorplan-slice floorplan-top floorplan-broken floorplan-broken-scan
 
 floorplan-slice: $(BUILD_DIR)/nat_slice/placed.odb
 	$(call check_floorplan,nat_slice,$<)
@@ -65,6 +65,13 @@ floorplan-broken: $(BUILD_DIR)/nat_slice/placed.odb
 	! $(call check_floorplan,nat_slice,$(BUILD_DIR)/nat_slice/broken.odb) > $(BUILD_DIR)/nat_slice/broken_check.log 2>&1
 	grep -q "FAIL pin-order" $(BUILD_DIR)/nat_slice/broken_check.log
 	grep -q "FAIL macro-orient" $(BUILD_DIR)/nat_slice/broken_check.log
+
+# and the top's check must reject shift constraints that time chain 0 on clk
+floorplan-broken-scan: $(BUILD_DIR)/nat_top/placed.odb
+	! $(call check_floorplan,nat_top,$<,$(SDC_nat_top) tests/cases/shift_chain0_on_clk.sdc) > $(BUILD_DIR)/nat_top/broken_scan_check.log 2>&1
+	grep -qF "scan_in[0] (shift_chain0_on_clk: clk, chain cfg_clk)" $(BUILD_DIR)/nat_top/broken_scan_check.log
+	grep -qF "scan_out[0] (shift_chain0_on_clk: clk, chain cfg_clk)" $(BUILD_DIR)/nat_top/broken_scan_check.log
+	grep -q "^FAIL scan-clocks" $(BUILD_DIR)/nat_top/broken_scan_check.log
 
 # pictures of the routed levels for the run records
 pictures: $(BUILD_DIR)/nat_slice/final.def $(BUILD_DIR)/nat_top/final.def
@@ -242,7 +249,7 @@ bump-sources: $(BUILD_DIR)/nat_top/pdn.odb
 CHECKS := bench-slice bench-top coverage -- \
   nat_slice-final nat_slice-gate nat_slice-abstract nat_top-final+early-top nat_top-gate gate-broken bump-sources \
   equiv-nat_slice equiv-nat_top equiv-broken early-slice floorplan-slice floorplan-top \
-  floorplan-broken levels-broken scan-shift-slice scan-shift-top-boxed scan-shift-broken reset-x reset-x-broken
+  floorplan-broken floorplan-broken-scan levels-broken scan-shift-slice scan-shift-top-boxed scan-shift-broken reset-x reset-x-broken
 
 check:
 	scripts/run_checks.sh $(CHECKS)
