@@ -51,6 +51,7 @@ module nat_slice
   logic [31:0]       stage_end;
   logic [15:0]       stage_time;
   logic [15:0]       ahead_last_seen;
+  logic [15:0]       ahead_new_last_seen;
   logic [3:0]        ahead_old_state;
   logic [3:0]        ahead_new_state;
   logic              lookup_hit;
@@ -100,6 +101,7 @@ module nat_slice
     .stage_end           (stage_end),
     .stage_time          (stage_time),
     .ahead_last_seen     (ahead_last_seen),
+    .ahead_new_last_seen (ahead_new_last_seen),
     .ahead_old_state     (ahead_old_state),
     .ahead_new_state     (ahead_new_state),
     .lookup_hit          (lookup_hit),
@@ -142,6 +144,7 @@ module nat_slice
     .stage_end      (stage_end),
     .stage_time     (stage_time),
     .ahead_last_seen (ahead_last_seen),
+    .ahead_new_last_seen (ahead_new_last_seen),
     .ahead_old_state (ahead_old_state),
     .ahead_new_state (ahead_new_state),
     .lookup_hit     (lookup_hit),

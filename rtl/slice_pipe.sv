@@ -29,6 +29,7 @@ module slice_pipe
   output logic [31:0]         stage_end,
   output logic [15:0]         stage_time,
   input  logic [15:0]         ahead_last_seen,
+  input  logic [15:0]         ahead_new_last_seen,
   input  logic [3:0]          ahead_old_state,
   input  logic [3:0]          ahead_new_state,
   output logic                lookup_hit,
@@ -299,7 +300,7 @@ module slice_pipe
   // taken as live here and its expiry under both outcomes is settled at stage 4.
   slice_expiry ahead_accept_expiry (
     .now           (x_time),
-    .last_seen     (y_time),
+    .last_seen     (ahead_new_last_seen),
     .state         (ahead_new_state),
     .est_margin    (x_est_margin),
     .trans_margin  (x_trans_margin),

@@ -19,6 +19,7 @@ module slice_tcp
   input  window_t     session_v4,
 
   output logic [15:0] ahead_last_seen,
+  output logic [15:0] ahead_new_last_seen,
   output logic [3:0]  ahead_old_state,
   output logic [3:0]  ahead_new_state,
 
@@ -252,11 +253,31 @@ module slice_tcp
 
   assign accept = late_hit & in_window;
 
+  // rfc 6146 lifetimes
+  logic        refresh;
+  logic [15:0] fresh_last_seen;
+
+  // Decoded from the registered state rather than at stage 4, to keep it off
+  // the stage 4 to stage 5 loop. Only the window result selects at the end.
+  always_comb begin
+    case (late_state)
+      STATE_V6_INIT:     refresh = syn;
+      STATE_V4_INIT:     refresh = syn & ~from_v4;
+      STATE_ESTABLISHED: refresh = rst | ~fin;
+      STATE_V4_FIN_RCV:  refresh = 1'b1;
+      STATE_V6_FIN_RCV:  refresh = 1'b1;
+      STATE_TRANS:       refresh = ~rst;
+      default:           refresh = 1'b0;
+    endcase
+  end
+
+  assign fresh_last_seen = refresh ? stage_time : late_last_seen;
+
   always_comb begin
     hit_key.spare = '0;
     hit_key.wscale_v4 = (accept & syn & from_v4) ? desc.wscale : late_wscale_v4;
     hit_key.wscale_v6 = (accept & syn & ~from_v4) ? desc.wscale : late_wscale_v6;
-    hit_key.last_seen = accept ? stage_time : late_last_seen;
+    hit_key.last_seen = accept ? fresh_last_seen : late_last_seen;
     hit_key.state = accept ? late_next_state : late_state;
     hit_key.valid = 1'b1;
     hit_key.tuple = desc_tuple(desc);
@@ -293,6 +314,7 @@ module slice_tcp
 
   // session time and state as the next slot may see them
   assign ahead_last_seen = late_last_seen;
+  assign ahead_new_last_seen = late_insert ? stage_time : fresh_last_seen;
   assign ahead_old_state = late_state;
   assign ahead_new_state = late_insert ? insert_state : late_next_state;
 

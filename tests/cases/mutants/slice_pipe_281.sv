@@ -29,6 +29,7 @@ module slice_pipe
   output logic [31:0]         stage_end,
   output logic [15:0]         stage_time,
   input  logic [15:0]         ahead_last_seen,
+  input  logic [15:0]         ahead_new_last_seen,
   input  logic [3:0]          ahead_old_state,
   input  logic [3:0]          ahead_new_state,
   output logic                lookup_hit,
@@ -277,9 +278,9 @@ module slice_pipe
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      held_key[way] = held_here & write_key_mask[way];
-      // rtl/slice_pipe.sv line 281 with write_state stuck at 1 for way 3
-      held_state[way] = held_key[way] & (way == 3 ? 1'b1 : write_state);
+      // rtl/slice_pipe.sv line 281 with held_here stuck at 1 for way 3
+      held_key[way] = (way == 3 ? 1'b1 : held_here) & write_key_mask[way];
+      held_state[way] = held_key[way] & write_state;
       if (ahead_mask[way]) begin
         match[way] = match_ahead;
         way_valid[way] = y_packet;
@@ -300,7 +301,7 @@ module slice_pipe
   // taken as live here and its expiry under both outcomes is settled at stage 4.
   slice_expiry ahead_accept_expiry (
     .now           (x_time),
-    .last_seen     (y_time),
+    .last_seen     (ahead_new_last_seen),
     .state         (ahead_new_state),
     .est_margin    (x_est_margin),
     .trans_margin  (x_trans_margin),
