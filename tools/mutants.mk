@@ -13,8 +13,8 @@ MUTANT_BOXES := fakeram_256x128_core fakeram_256x64_core
 # each case is a copy of one slice file with one change, named after the file
 # and the changed line; the first list must be proved equal (exit 0), and the
 # second holds a mutant that the bench catches, which must be found different
-MUTANTS_EQUAL := slice_pipe_281
-MUTANTS_DIFFERENT := slice_pipe_280
+MUTANTS_EQUAL := slice_pipe_282
+MUTANTS_DIFFERENT := slice_pipe_281
 
 mutant_file = rtl/$(patsubst %_$(lastword $(subst _, ,$(1))),%,$(1)).sv
 mutant_rtl = $(patsubst $(call mutant_file,$(1)),$(MUTANT_CASES)/$(1).sv,$(RTL_nat_slice))
