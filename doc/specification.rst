@@ -301,10 +301,11 @@ neither state nor time.
 TCP states
 ~~~~~~~~~~
 
-The states and transitions follow RFC 6146, "Stateful NAT64: Network Address
-and Protocol Translation from IPv6 Clients to IPv4 Servers", section 3.5.2. An
-in-window packet sets ``last_seen = time_now`` and then applies the first of
-RST, SYN and FIN that its row names.
+The states, transitions and session lifetimes follow RFC 6146, "Stateful
+NAT64: Network Address and Protocol Translation from IPv6 Clients to IPv4
+Servers", section 3.5.2. An in-window packet takes the first row of its state
+that it matches, and a row marked yes in the last column sets the session's
+lifetime by writing ``last_seen = time_now``.
 
 .. list-table::
    :header-rows: 1
@@ -312,37 +313,63 @@ RST, SYN and FIN that its row names.
    * - State
      - Event
      - Next state
+     - Sets ``last_seen``
    * - ``V6_INIT``
      - SYN from the IPv4 side
      - ``ESTABLISHED``
+     - yes
+   * - ``V6_INIT``
+     - SYN from the IPv6 side
+     - ``V6_INIT``
+     - yes
    * - ``V4_INIT``
      - SYN from the IPv6 side
      - ``ESTABLISHED``
+     - yes
    * - ``ESTABLISHED``
      - RST
      - ``TRANS``
+     - yes
    * - ``ESTABLISHED``
      - FIN from the IPv4 side
      - ``V4_FIN_RCV``
+     - no
    * - ``ESTABLISHED``
      - FIN from the IPv6 side
      - ``V6_FIN_RCV``
+     - no
+   * - ``ESTABLISHED``
+     - any other packet
+     - ``ESTABLISHED``
+     - yes
    * - ``V4_FIN_RCV``
      - FIN from the IPv6 side
      - ``V6_V4_FIN_RCV``
+     - yes
+   * - ``V4_FIN_RCV``
+     - any other packet
+     - ``V4_FIN_RCV``
+     - yes
    * - ``V6_FIN_RCV``
      - FIN from the IPv4 side
      - ``V6_V4_FIN_RCV``
+     - yes
+   * - ``V6_FIN_RCV``
+     - any other packet
+     - ``V6_FIN_RCV``
+     - yes
    * - ``TRANS``
      - any packet without RST
      - ``ESTABLISHED``
+     - yes
 
-Every other event leaves the state as it is. ``V6_V4_FIN_RCV`` is left only by
-expiry. The verdict of a hit is a forward with ``REASON_SESSION``. The default
-timeouts follow the same section. At the reset tick period of 300,000,000
-cycles (0.25 s at 1.2 GHz) the established timeout of 29,760 ticks is 2 h 4 min,
-the transitory timeout of 960 ticks is 4 min and the SYN timeout of 24 ticks is
-6 s.
+Any other in-window packet leaves the state and ``last_seen`` as they are, so
+``V6_V4_FIN_RCV`` is left only by expiry, a transitory timeout after it was
+entered. The verdict of a hit is a forward with ``REASON_SESSION``. The
+default timeouts follow the same section. At the reset tick period of
+300,000,000 cycles (0.25 s at 1.2 GHz) the established timeout of 29,760
+ticks is 2 h 4 min, the transitory timeout of 960 ticks is 4 min and the SYN
+timeout of 24 ticks is 6 s.
 
 Aging
 ~~~~~
@@ -415,10 +442,11 @@ way.
   deletion frees its way at once.
 * The window result of the operation one slot ahead is known only in its stage
   5, which is the younger operation's stage 3. Stage 3 therefore takes that
-  way as live and computes its expiry both for the refreshed entry (the ahead
-  operation's time and new state) and for the stored one. Stage 4 selects with
-  the window result, and a way that turns out expired is removed from the hit
-  and returned to the free ways before the victim is chosen.
+  way as live and computes its expiry both for the entry the ahead operation
+  would write (its new state, and its own time if it sets ``last_seen``) and
+  for the stored one. Stage 4 selects with the window result, and a way that
+  turns out expired is removed from the hit and returned to the free ways
+  before the victim is chosen.
 * The state, time and window fields of the operation one slot ahead, leaving
   its stage 5, replace the younger operation's data at the input of stage 4.
 
