@@ -542,29 +542,43 @@ The protocol model below checks this argument at its smallest size.
 Latency
 -------
 
-Without contention a descriptor takes 15 cycles from the edge on which
-``descN_valid`` and ``descN_ready`` are both high to the edge on which its
-``verdictN_valid`` rises. This holds for verdicts made in a slice and for held
-verdicts, but not for hairpinned descriptors, whose second pass adds a
-round through the recirculation unit. The limit is 16.
+Without contention, a verdict made in a slice (an insert, a hit or a miss)
+raises its ``verdictN_valid`` 12 or 13 cycles after the edge on which
+``descN_valid`` and ``descN_ready`` are both high, and a held verdict 14 or 15
+cycles after it. The extra cycle is a wait for the slice's next read slot,
+which comes every other cycle. Hairpinned descriptors take longer, because
+their second pass adds a round through the recirculation unit. The limit is 16.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cycles
+     - Slice verdict
+     - Held verdict
    * - ingress (hash register, lane queue)
+     - 2
      - 2
    * - crossbar request register, through the new-descriptor queue's bypass
      - 1
-   * - slice (port register, wait for a read slot, stages 0 to 6)
-     - 10
-   * - crossbar column register
      - 1
+   * - slice request register, after a wait of up to one cycle for a read slot
+     - 1 or 2
+     - 1 or 2
+   * - slice stages 0 to 5
+     - 6
+     - 6
+   * - crossbar column register (stage 6)
+     - 1
+     - 1
+   * - crossbar result register and verdict queue of the recirculation unit
+     - 0
+     - 2
    * - verdict arbiter and output register
      - 1
+     - 1
    * - total
-     - 15
+     - 12 or 13
+     - 14 or 15
 
 The input register is loaded on the edge that takes the descriptor and is not
 counted. A verdict arbiter built in two levels would add one cycle (16). The
