@@ -662,7 +662,8 @@ cycle after its acceptance, and a counter read 4 ``cfg_clk`` cycles after it.
      - way invalidated by the sweeper
 
 ``cfg_arready`` stays low for a counter address (0x040 to 0x05C, and the slice
-counters) while ``STATUS.busy`` is 1. Configuration registers stay readable and
+counters) from the ``cfg_clk`` edge after ``STATUS.busy`` is set until the
+``cfg_clk`` edge after it clears. Configuration registers stay readable and
 writable then.
 
 Where requests meet
@@ -744,8 +745,11 @@ the reset input changes.
      - ``desc0_ready`` and ``desc1_ready`` low
      - ``clk`` 3
    * - ``rst_n`` falls
-     - ``STATUS.busy`` set, ``cfg_arready`` held low for counters
+     - ``STATUS.busy`` set
      - ``clk`` 3
+   * - ``rst_n`` falls
+     - no counter read accepted after this edge
+     - ``clk`` 5
    * - ``rst_n`` falls
      - waiting ``verdictN_valid`` cleared, units and slices in reset
      - ``clk`` 6
@@ -760,7 +764,7 @@ the reset input changes.
        descriptor taken at edge 267
      - ``clk`` 266
    * - ``rst_n`` rises
-     - ``STATUS.busy`` reads 0
+     - a ``STATUS`` read accepted at this edge or later returns 0
      - ``cfg_clk`` 134
    * - ``rst_n`` rises
      - counter reads accepted

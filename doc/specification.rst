@@ -89,9 +89,10 @@ register outside the two synchronizers uses a synchronous reset or none.
 
 Core reset alone
    ``desc0_ready`` and ``desc1_ready`` are registered from the stop signal, so
-   they fall three cycles before the logic behind them is reset. A
-   descriptor accepted before the ready outputs fell is discarded by the reset
-   and gets no verdict. Every queue, the pending table, the counters and the
+   they fall three cycles before the logic behind them is reset. Every
+   descriptor taken at ``clk`` edges 1 to 3 after ``rst_n`` falls, and every
+   descriptor whose verdict has not been taken by edge 6, is discarded by the
+   reset and gets no verdict. Every queue, the pending table, the counters and the
    time base are cleared. When the reset is released, each slice clears the valid bit of
    every session (256 write cycles, all ways at once) and the ready outputs
    stay low until the last slice has finished. The register domain keeps its
