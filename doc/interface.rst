@@ -504,7 +504,10 @@ after both the address and the data channel are valid, so a write is accepted
 as one transfer. ``cfg_arready`` likewise rises for one cycle after
 ``cfg_arvalid``, and is low while the read channel is idle. The slave holds one
 write and one read at a time. A register read returns ``cfg_rvalid`` in the
-cycle after its acceptance, and a counter read 4 ``cfg_clk`` cycles after it.
+cycle after its acceptance, and a counter read 4 ``cfg_clk`` cycles later than
+a register read (5 after its acceptance). ``cfg_bvalid`` rises in the cycle
+after the write's acceptance, and a read accepted after a write's acceptance
+returns the written value.
 
 .. list-table::
    :header-rows: 1
