@@ -680,7 +680,8 @@ Where requests meet
    * - Descriptors of one session on one port
      - Processed in the order accepted, each seeing the updates of the ones
        before. Their verdicts leave in that order unless one is hairpinned or
-       parked.
+       parked. New descriptors of one set on one port are also processed in
+       the order accepted.
    * - Descriptors of one session, or of one set, on both ports
      - Order free, also when both reach the crossbar in the same cycle. The
        one processed second sees the first's update, so of two opening SYNs
@@ -698,6 +699,9 @@ Where requests meet
        already counts as free to a lookup. Only the aged counter differs. After
        a timeout is raised, a session that had expired under the old value may
        be found or not, depending on whether the sweeper reached its set first.
+       If it is found while a later insert of its tuple holds a lower way, two
+       live ways match, and the lower-numbered way, which holds the later
+       insert, hits.
    * - An opening SYN into a full set
      - Dropped with ``REASON_SET_FULL``. No session is replaced.
    * - Two parked SYNs and one free pending entry
