@@ -724,11 +724,17 @@ Where requests meet
    * - A setting written in mid-traffic
      - Each descriptor uses the pool settings and ``enable`` sampled at
        ingress, and the timeouts and ``time_now`` sampled as it enters its
-       slice. ``TIMEOUT_SYN`` and ``RETRY_INTERVAL`` apply from the next retry
+       slice. Counted in ``clk`` edges from the ``cfg_clk`` edge that accepts
+       the write, new pool settings apply to descriptors accepted from edge 1,
+       ``descN_ready`` follows a new ``enable`` from edge 2, and new timeouts
+       apply to descriptors that enter their slice from edge 3.
+       ``TIMEOUT_SYN`` and ``RETRY_INTERVAL`` apply from the next retry
        result and the next restart of an entry's interval. A shorter
-       ``TICK_PERIOD`` takes effect at once. Clearing ``enable`` lowers both
-       ``descN_ready``, and the descriptors already accepted get their
-       verdicts.
+       ``TICK_PERIOD`` restarts the count at the new period when more cycles
+       remain than the new period holds, so the next tick comes at most the
+       new period plus 4 ``clk`` cycles after the write's acceptance.
+       Clearing ``enable`` lowers both ``descN_ready``, and the descriptors
+       already accepted get their verdicts.
    * - A verdict port held not ready
      - Its result queues and then its new-descriptor queues fill, and its
        ``descN_ready`` falls when its ingress lane fills. The other port keeps
