@@ -504,7 +504,10 @@ after both the address and the data channel are valid, so a write is accepted
 as one transfer. ``cfg_arready`` likewise rises for one cycle after
 ``cfg_arvalid``, and is low while the read channel is idle. The slave holds one
 write and one read at a time. A register read returns ``cfg_rvalid`` in the
-cycle after its acceptance, and a counter read 4 ``cfg_clk`` cycles after it.
+cycle after its acceptance, and a counter read 4 ``cfg_clk`` cycles later than
+a register read (5 after its acceptance). ``cfg_bvalid`` rises in the cycle
+after the write's acceptance, and a read accepted after a write's acceptance
+returns the written value.
 
 .. list-table::
    :header-rows: 1
@@ -662,7 +665,8 @@ cycle after its acceptance, and a counter read 4 ``cfg_clk`` cycles after it.
      - way invalidated by the sweeper
 
 ``cfg_arready`` stays low for a counter address (0x040 to 0x05C, and the slice
-counters) while ``STATUS.busy`` is 1. Configuration registers stay readable and
+counters) from the ``cfg_clk`` edge after ``STATUS.busy`` is set until the
+``cfg_clk`` edge after it clears. Configuration registers stay readable and
 writable then.
 
 Where requests meet
@@ -676,7 +680,8 @@ Where requests meet
    * - Descriptors of one session on one port
      - Processed in the order accepted, each seeing the updates of the ones
        before. Their verdicts leave in that order unless one is hairpinned or
-       parked.
+       parked. New descriptors of one set on one port are also processed in
+       the order accepted.
    * - Descriptors of one session, or of one set, on both ports
      - Order free, also when both reach the crossbar in the same cycle. The
        one processed second sees the first's update, so of two opening SYNs
@@ -694,6 +699,9 @@ Where requests meet
        already counts as free to a lookup. Only the aged counter differs. After
        a timeout is raised, a session that had expired under the old value may
        be found or not, depending on whether the sweeper reached its set first.
+       If it is found while a later insert of its tuple holds a lower way, two
+       live ways match, and the lower-numbered way, which holds the later
+       insert, hits.
    * - An opening SYN into a full set
      - Dropped with ``REASON_SET_FULL``. No session is replaced.
    * - Two parked SYNs of one port and one free pending entry of that port
@@ -716,11 +724,17 @@ Where requests meet
    * - A setting written in mid-traffic
      - Each descriptor uses the pool settings and ``enable`` sampled at
        ingress, and the timeouts and ``time_now`` sampled as it enters its
-       slice. ``TIMEOUT_SYN`` and ``RETRY_INTERVAL`` apply from the next retry
+       slice. Counted in ``clk`` edges from the ``cfg_clk`` edge that accepts
+       the write, new pool settings apply to descriptors accepted from edge 1,
+       ``descN_ready`` follows a new ``enable`` from edge 2, and new timeouts
+       apply to descriptors that enter their slice from edge 3.
+       ``TIMEOUT_SYN`` and ``RETRY_INTERVAL`` apply from the next retry
        result and the next restart of an entry's interval. A shorter
-       ``TICK_PERIOD`` takes effect at once. Clearing ``enable`` lowers both
-       ``descN_ready``, and the descriptors already accepted get their
-       verdicts.
+       ``TICK_PERIOD`` restarts the count at the new period when more cycles
+       remain than the new period holds, so the next tick comes at most the
+       new period plus 4 ``clk`` cycles after the write's acceptance.
+       Clearing ``enable`` lowers both ``descN_ready``, and the descriptors
+       already accepted get their verdicts.
    * - A verdict port held not ready
      - Its result queues and then its new-descriptor queues fill, and its
        ``descN_ready`` falls when its ingress lane fills. The other port keeps
@@ -744,8 +758,11 @@ the reset input changes.
      - ``desc0_ready`` and ``desc1_ready`` low
      - ``clk`` 3
    * - ``rst_n`` falls
-     - ``STATUS.busy`` set, ``cfg_arready`` held low for counters
+     - ``STATUS.busy`` set
      - ``clk`` 3
+   * - ``rst_n`` falls
+     - no counter read accepted after this edge
+     - ``clk`` 5
    * - ``rst_n`` falls
      - waiting ``verdictN_valid`` cleared, units and slices in reset
      - ``clk`` 6
@@ -760,7 +777,7 @@ the reset input changes.
        descriptor taken at edge 267
      - ``clk`` 266
    * - ``rst_n`` rises
-     - ``STATUS.busy`` reads 0
+     - a ``STATUS`` read accepted at this edge or later returns 0
      - ``cfg_clk`` 134
    * - ``rst_n`` rises
      - counter reads accepted
