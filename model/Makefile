@@ -34,7 +34,8 @@ FIXES_OFF := \
   pipeline:NO_KEY_FORWARD=true:r2_no_key_forward \
   pipeline:NO_HELD_WRITE=true:r3_no_held_write \
   pipeline:NO_STATE_FORWARD=true:no_state_forward \
-  pipeline:STALE_EXPIRY=true:stale_expiry_ahead
+  pipeline:STALE_EXPIRY=true:stale_expiry_ahead \
+  pipeline:AHEAD_ALWAYS_REFRESHED=true:ahead_always_refreshed
 
 counterexamples: | $(BUILD)
 	@for fix in $(FIXES_OFF); do \

@@ -18,6 +18,10 @@ const
   -- true tests the expiry of the way written by the packet one slot ahead against the stored time
   STALE_EXPIRY: false;
 
+  -- true tests the expiry of the way hit by the packet one slot ahead against that packet's time,
+  -- whether or not the hit sets the lifetime
+  AHEAD_ALWAYS_REFRESHED: false;
+
 type
   set_t: 0..1;
   way_t: 0..WAYS-1;
@@ -47,6 +51,7 @@ type
     session: session_t;
     syn: boolean;
     in_window: boolean;
+    refresh: boolean;
     time: time_t;
     view: array[way_t] of entry_t;
     match: boolean;
@@ -140,6 +145,9 @@ begin
             b.view[w].last_seen := a.write.data[w].last_seen;
             if STALE_EXPIRY & a.outcome = HIT then
               b.view[w].last_seen := stored.last_seen;
+            endif;
+            if AHEAD_ALWAYS_REFRESHED & a.outcome = HIT then
+              b.view[w].last_seen := a.time;
             endif;
           else
             clear_entry(b.view[w]);
@@ -272,7 +280,9 @@ begin
       b.outcome := HIT;
       b.write.enable[b.way] := true;
       b.write.data[b.way] := b.view[b.way];
-      b.write.data[b.way].last_seen := b.time;
+      if b.refresh then
+        b.write.data[b.way].last_seen := b.time;
+      endif;
       b.write.data[b.way].count := b.view[b.way].count + 1;
     else
       b.outcome := WINDOW_DROP;
@@ -295,7 +305,9 @@ begin
   endif;
 
   if b.outcome = HIT then
-    reference[x].last_seen := b.time;
+    if b.refresh then
+      reference[x].last_seen := b.time;
+    endif;
     reference[x].count := reference[x].count + 1;
   elsif b.outcome = INSERT then
     reference[x].present := true;
@@ -306,6 +318,7 @@ begin
   undefine b.session;
   undefine b.syn;
   undefine b.in_window;
+  undefine b.refresh;
   undefine b.view;
   undefine b.match;
   undefine b.way;
@@ -446,9 +459,13 @@ end;
 
 -- scheduler choices
 
-ruleset x: session_t; syn: boolean; in_window: boolean do
+-- An in-window hit sets the lifetime only on the events of RFC 6146 that name
+-- one. Only a hit of session 0 may leave it, which keeps the run within its
+-- time limit.
+ruleset x: session_t; syn: boolean; in_window: boolean; refresh: boolean do
   rule "start lookup"
-    start_phase & started < DESCRIPTORS & (in_window | !syn)
+    start_phase & started < DESCRIPTORS & (in_window | !syn) & (in_window | !refresh)
+    & (refresh = in_window | x = 0)
   ==>
   var
     op: op_t;
@@ -457,6 +474,7 @@ ruleset x: session_t; syn: boolean; in_window: boolean do
     op.session := x;
     op.syn := syn;
     op.in_window := in_window;
+    op.refresh := refresh;
     started := started + 1;
     clock(true, op);
   end;
