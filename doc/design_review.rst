@@ -4,13 +4,19 @@ Brechin-NAT design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each working concrete cases through it. Rows R1 to
 R20 are the faults they showed in the plan, and rows C1 to C5 those shown in
-the plan once the first fixes were in. Rows I1 to I11 are faults found later in
-the implementation, by sign-off runs, the project's scripts and mutants.
+the plan once the first fixes were in. Rows I1 to I16 are faults found later in
+the implementation, by sign-off runs, the project's scripts, mutants and runs
+with one verdict port held not ready.
 Rows Q1 and Q2 come from the review of the split clock gates of the top's
 registers (release 1.1). That review worked full, empty, push and pop in
 one cycle, a reset in mid-traffic and scan shift through both queue
 organisations at depths 1 to 4, and compared the old and new units cycle by
 cycle on random stimulus in two simulators; it found no change of function.
+Rows V1 and V2 come from the review of the recirculation that mends I13 and
+I14. That review worked each verdict port held not ready for good, the bound
+of every queue, the loop at 5 to 8 slices with both ports ready, the order of
+held and final verdicts, latency, throughput and resets through the new
+credits and slots.
 Each row gives the failing case, the fix, and the test or run that covers
 it. Tests are
 named as the testbench prints them, within the runs chosen with
@@ -278,8 +284,9 @@ named as the testbench prints them, within the runs chosen with
      - ``recirc_full`` stuck low went unseen, because the recirculation unit
        never refused a result.
      - serious
-     - Park results held in every slice behind a stopped port.
-     - ``parks_behind_a_waiting_park_result`` (``backpressure``)
+     - Traffic that keeps the recirculation result entries full.
+     - ``R1_all_hairpin_traffic`` (``recirculation``) and
+       ``virus_sessions`` (``virus``)
    * - I9
      - The held-write merge on another set's way, the second-pass queue with
        two entries at a push, and the slice counters after a clear with
@@ -290,7 +297,7 @@ named as the testbench prints them, within the runs chosen with
        ``second_passes_behind_a_stopped_port`` (``backpressure``),
        ``slice_counters_after_clear`` (``reset_core``)
    * - I10
-     - ``slice_pipe.sv:281`` changes only an idle bank's write-data pins and
+     - ``slice_pipe.sv:282`` changes only an idle bank's write-data pins and
        no test can see it. Its equivalence proof ends undecided.
      - minor
      - None. Listed in signoff/pending.
@@ -301,6 +308,67 @@ named as the testbench prints them, within the runs chosen with
      - The shift now runs through all 48 chains with the routed slice
        netlists in place, and a broken-chain case must fail.
      - ``make scan-shift-top``, ``scan-shift-top-broken`` (runs/r14)
+   * - I12
+     - ``verdict0_ready`` held low, both ports sending ACKs of the same
+       sessions. A port 1 descriptor that met a port 0 descriptor of its set
+       at the crossbar waited for it, and port 0's descriptor could not
+       start, so port 1 stopped.
+     - serious
+     - Descriptors of one set on both ports start in either order.
+     - ``verdict0_held_shared_sessions`` (``backpressure``)
+   * - I13
+     - ``verdict1_ready`` held low with hairpins on both ports. A port 1
+       second pass at the head of a slice's recirculation lane waited for
+       result-queue room of port 1, and the ingress recirculation lane, the
+       second-pass queue and the shared credits stopped behind it, so port
+       0 stopped.
+     - serious
+     - Hairpin credits for each port. A second pass needs only a
+       recirculation result entry, and its verdict goes through the
+       recirculation unit, whose verdict queue has an entry for every credit.
+     - message model (``SECOND_PASS_WAITS``),
+       ``verdict1_held_hairpins_flow`` (``backpressure``)
+   * - I14
+     - ``verdict1_ready`` held low with port 1 parks. A port 1 park waited in
+       its slice's one recirculation result entry for verdict-queue room of
+       port 1, and a port 0 IPv4 SYN for that slice never started.
+     - serious
+     - A pending slot for each slice and port, whose verdict has an entry in
+       the recirculation unit's queue, so a park is always taken.
+     - message model (``PARK_WAITS``), ``verdict1_held_port0_parks``
+       (``pending``), ``parks_wait_for_their_slot`` (``backpressure``)
+   * - I15
+     - An in-window packet set ``last_seen`` in every state, so a session in
+       ``V6_V4_FIN_RCV``, ``TRANS`` or ``V6_INIT`` stayed alive on packets
+       that RFC 6146 section 3.5.2.2 does not let set the lifetime.
+     - moderate
+     - Only the events that the RFC names set ``last_seen``, also in the
+       forwarding to the next slot.
+     - pipeline model (``AHEAD_ALWAYS_REFRESHED``), ``lifetime_both_fins``,
+       ``lifetime_rst_in_trans``, ``lifetime_ipv6_init`` and
+       ``lifetime_ipv4_fin`` (``directed``)
+   * - I16
+     - The shift constraints timed ``scan_in[0]`` and ``scan_out[0]``
+       against ``clk``, although chain 0 holds the register domain's flops
+       on ``cfg_clk``.
+     - minor
+     - Chain 0's ports count from ``cfg_clk`` in both modes.
+     - ``make floorplan-top`` (scan-clocks) and ``floorplan-broken-scan``
+   * - V1
+     - A verdict port that stops after parking keeps its pending entries,
+       which are neither released nor retried, so the shared 16-entry table
+       dropped the other port's IPv4 SYNs with ``REASON_PENDING_FULL``.
+     - serious
+     - Eight pending entries for each port.
+     - ``ninth_park_of_a_stopped_port`` (``backpressure``)
+   * - V2
+     - The turn between a slice's recirculation lane and its new descriptors
+       moved on loads that met no competition, so a hairpin waiting for a
+       recirculation result entry could be passed by the lane without bound
+       while the other port loaded plain descriptors.
+     - moderate
+     - The turn passes only when the other side could have started.
+     - none yet
    * - Q1
      - Split into 32-bit groups, the top's registers had 1,289 gate copies,
        each a clock of its own in the simulator. The bench's runs then took

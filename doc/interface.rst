@@ -738,9 +738,13 @@ Where requests meet
    * - A verdict port held not ready
      - Its result queues and then its new-descriptor queues fill, and its
        ``descN_ready`` falls when its ingress lane fills. The other port keeps
-       flowing, because each slice has a result queue and a new-descriptor
-       queue for each port. With ``verdict0_ready`` held low, port 1 gives
-       990 verdicts per 1,000 cycles in the backpressure run.
+       flowing, with its hairpins and parked SYNs, because no resource that
+       both ports use waits for a verdict port. At ``SLICES`` = 8 in the
+       backpressure run, with ``verdict0_ready`` held low port 1 gives 994
+       verdicts per 1,000 cycles on in-window ACKs of 400 sessions that both
+       ports share and a fifth of misses, and with ``verdict1_ready`` held low
+       port 0 gives 993 on the same traffic with a tenth of new hairpinned
+       descriptors. No figure is given for other slice counts.
 
 Reset edges
 ~~~~~~~~~~~

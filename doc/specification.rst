@@ -836,8 +836,8 @@ where it stands, inside the top. The testbench has 12 runs, chosen by
      - 160 isolated descriptors (hits, misses, inserts, parked SYNs) within 16
        cycles, printed as ``FIGURE verdict_latency_cycles N``, then the
        two-cycle update rule at spacings of 2, 4 and 6 cycles, packets two and
-       four cycles after an insert, two SYNs to one set, and a session chased
-       by the sweeper
+       four cycles after an insert, two SYNs to one set (on both ports, in
+       either order), and a session chased by the sweeper
    * - ``virus``
      - both inputs full of hits that rewrite both banks, a quarter of them
        hairpinned, with no empty input cycle and recirculation kept busy (the
@@ -852,7 +852,9 @@ where it stands, inside the top. The testbench has 12 runs, chosen by
    * - ``pending``
      - parked SYNs completed by an IPv6 SYN, expiry, ``TIMEOUT_SYN`` written
        while parked, full table, order of held and final verdicts, retries in
-       flight at expiry, verdict ports ready at random, counters
+       flight at expiry, verdict ports ready at random, counters, and port 0
+       parks beside a stopped port 1, each held within 16 cycles and final
+       within one retry interval of its session's insert
    * - ``reset_core``
      - core reset in light and full traffic and with verdicts waiting, the
        ready and verdict edges, discarded descriptors, configuration kept,
@@ -865,9 +867,13 @@ where it stands, inside the top. The testbench has 12 runs, chosen by
      - verdict ports not ready at random, both held not ready (no descriptor
        taken), port 0 held not ready while port 1 gives at least 750 verdicts
        per 1,000 cycles, port 1 held not ready while port 0 gives at least 450
-       in 600 cycles, mixed hairpin and pending traffic with both ports
-       stalling at random, and the last slice saturated by one session, in
-       which the sweeper ages one session every 4,096 cycles and no more
+       in 600 cycles, port 0 held not ready while port 1 gives at least 900
+       per 1,000 on sessions that both ports share, port 1 held not ready
+       while port 0 gives at least 800 per 1,000 with hairpins, mixed hairpin
+       and pending traffic with both ports stalling at random, parks waiting
+       for their slice's slot, the ninth park of a stopped port, and the last
+       slice saturated by one session, in which the sweeper ages one session
+       every 4,096 cycles and no more
    * - ``registers``
      - reset values, unmapped addresses, read and write, byte strobes,
        read-only registers, read and write to one register in one cycle,
@@ -875,7 +881,8 @@ where it stands, inside the top. The testbench has 12 runs, chosen by
        sweeper's forced slots in a saturated slice 0
    * - ``directed``
      - TCP states, miss rules, full sets, window checks, window scale,
-       timeouts and their boundary, refresh at the timeout edge, sweeper
+       timeouts and their boundary, refresh at the timeout edge, the events
+       that set a session's lifetime, sweeper
 
 Only ``workload`` and ``latency`` print those figures. Sign-off's power and IR
 checks use ``virus``. The tests named after design review findings and model
