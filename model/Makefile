@@ -30,7 +30,9 @@ FIXES_OFF := \
   messages:SHARED_LANE=true:r1_shared_lane \
   messages:RETRY_BEFORE_HELD=true:r6_retry_before_held \
   messages:EXPIRE_IN_FLIGHT=true:r6_expire_in_flight \
-  messages:ONE_CYCLE_GRANT=true:one_cycle_grant \
+  messages:SHARED_SLOT=true:shared_slot \
+  messages:SECOND_PASS_WAITS=true:second_pass_waits \
+  messages:PARK_WAITS=true:park_waits \
   pipeline:NO_KEY_FORWARD=true:r2_no_key_forward \
   pipeline:NO_HELD_WRITE=true:r3_no_held_write \
   pipeline:NO_STATE_FORWARD=true:no_state_forward \

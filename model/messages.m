@@ -2,37 +2,40 @@ const
   SLICES: 2;
   PORT0_DESCRIPTORS: 2;
   PORT1_DESCRIPTORS: 1;
-  CREDITS: 1;
   NEW_DEPTH: 1;
   LANE_DEPTH: 1;
   RESULT_DEPTH: 1;
   RECIRC_RESULTS: 2;
-
-  -- With retries through the recirculation result entry (ONE_CYCLE_GRANT), the recirculation
-  -- queue needs an entry for every credit. With fewer, a retry in a lane can wait for result space
-  -- held by a second pass, which waits for the full recirculation queue, whose head waits for that
-  -- lane. Retries outside the result queues remove that wait.
-  RECIRC_DEPTH: 2;
+  RECIRC_DEPTH: 4;
+  VERDICT_DEPTH: 3;
   PENDING: 2;
 
-  -- true puts second passes and retries into the new-descriptor queue (no recirculation lane)
+  -- true puts second passes and retries into the new-descriptor queue of their port (no
+  -- recirculation lane)
   SHARED_LANE: false;
 
   -- true retries before the held verdict has left, and a retry hit leaves as a slice verdict.
-  -- Retries then also take the old path through the result queues, because the wait for an empty
-  -- verdict queue alone keeps the held verdict ahead.
+  -- A retry verdict through the verdict queue would stay behind the held verdict.
   RETRY_BEFORE_HELD: false;
 
   -- true lets a pending entry expire while its retry is in flight
   EXPIRE_IN_FLIGHT: false;
 
-  -- true grants a hairpin its credit only while it can start and drops the grant when the lane
-  -- starts first, and retries reserve and return through the recirculation result entry
-  ONE_CYCLE_GRANT: false;
+  -- true gives each slice one recirculation slot for both ports
+  SHARED_SLOT: false;
 
-  -- Murphi checks no fairness, so starvation is bounded instead. A hairpin that has its credit
-  -- and result room and is passed by more lane starts than this stops the model.
-  PASSED_LIMIT: 1;
+  -- true starts a second pass only with room in its port's result queue, and its verdict leaves
+  -- as a slice verdict
+  SECOND_PASS_WAITS: false;
+
+  -- true keeps a park in the recirculation result entry until its port's verdict queue is empty,
+  -- as with the former one-entry queue
+  PARK_WAITS: false;
+
+  -- Murphi checks no fairness, so starvation is bounded instead. Lane and new descriptors take
+  -- turns, and so do the two ports, so a new descriptor that can start is passed by at most two
+  -- lane starts and one start of the other port.
+  PASSED_LIMIT: 3;
 
 type
   slice_t: 0..SLICES-1;
@@ -44,25 +47,29 @@ type
   kind_t: enum { PLAIN, HAIRPIN, V4_SYN };
   pass_t: enum { PASS_NEW, PASS_SECOND, PASS_RETRY };
   action_t: enum { FORWARD, DROP, REJECT, HELD };
-  result_kind_t: enum { RESULT_VERDICT, RESULT_SECOND, RESULT_PARK, RESULT_RETRY };
+  result_kind_t: enum { RESULT_VERDICT, RESULT_SECOND, RESULT_PARK };
   entry_state_t: enum { FREE, WAIT_HELD, IDLE, IN_FLIGHT };
+  use_t: enum { USE_SLOT, USE_RETRY };
 
   request_t: record
     tag: tag_t;
     pass: pass_t;
     slot: entry_t;
+    origin: slice_t;
   end;
 
   result_t: record
     kind: result_kind_t;
     tag: tag_t;
-    slot: entry_t;
+    origin: slice_t;
     action: action_t;
   end;
 
   verdict_t: record
     tag: tag_t;
     action: action_t;
+    use: use_t;
+    origin: slice_t;
   end;
 
   descriptor_t: record
@@ -96,6 +103,7 @@ type
   recirc_item_t: record
     tag: tag_t;
     target: slice_t;
+    origin: slice_t;
   end;
 
   entry_rec_t: record
@@ -104,55 +112,72 @@ type
     timed_out: boolean;
   end;
 
+  verdict_queue_t: record
+    count: 0..VERDICT_DEPTH;
+    item: array[0..VERDICT_DEPTH-1] of verdict_t;
+  end;
+
 var
   desc: array[tag_t] of descriptor_t;
   accepted_count: array[port_t] of 0..PORT0_DESCRIPTORS;
-  new_queue: array[slice_t] of request_queue_t;
+  new_queue: array[slice_t] of array[port_t] of request_queue_t;
   lane: array[slice_t] of lane_t;
   lane_turn: array[slice_t] of boolean;
-  credit: array[slice_t] of 0..CREDITS;
-  granted: array[slice_t] of boolean;
-  passed: array[slice_t] of 0..PASSED_LIMIT;
+  port_turn: array[slice_t] of port_t;
+  slot_taken: array[slice_t] of array[port_t] of boolean;
+  passed: array[slice_t] of array[port_t] of 0..PASSED_LIMIT;
   busy: array[slice_t] of boolean;
   active: array[slice_t] of request_t;
   results: array[slice_t] of array[queue_t] of result_queue_t;
   recirc_count: 0..RECIRC_DEPTH;
   recirc_queue: array[0..RECIRC_DEPTH-1] of recirc_item_t;
   pending: array[entry_t] of entry_rec_t;
-  recirc_verdicts: array[port_t] of record
-    full: boolean;
-    item: verdict_t;
-  end;
+  verdicts: array[port_t] of verdict_queue_t;
+  retry_taken: array[port_t] of boolean;
+  stopped: array[port_t] of boolean;
 
 -- request and result needs
 
-function retry_through_queues(): boolean;
+function tag_port(t: tag_t): port_t;
 begin
-  return ONE_CYCLE_GRANT | RETRY_BEFORE_HELD;
+  return t < PORT0_DESCRIPTORS ? 0 : 1;
 end;
 
-function is_hairpin(r: request_t): boolean;
+function slot_port(p: port_t): port_t;
 begin
-  return r.pass = PASS_NEW & desc[r.tag].kind = HAIRPIN;
+  return SHARED_SLOT ? 0 : p;
+end;
+
+function may_recirc(r: request_t): boolean;
+begin
+  return r.pass = PASS_NEW & desc[r.tag].kind != PLAIN;
 end;
 
 function needs_port(r: request_t): boolean;
 begin
-  if r.pass = PASS_RETRY then
+  switch r.pass
+  case PASS_NEW:
+    return true;
+  case PASS_SECOND:
+    return SECOND_PASS_WAITS;
+  else
     return RETRY_BEFORE_HELD;
-  endif;
-  return true;
+  endswitch;
 end;
 
 function needs_recirc(r: request_t): boolean;
 begin
-  if r.pass = PASS_NEW then
+  switch r.pass
+  case PASS_NEW:
     return desc[r.tag].kind != PLAIN;
-  endif;
-  return r.pass = PASS_RETRY & retry_through_queues();
+  case PASS_SECOND:
+    return !SECOND_PASS_WAITS;
+  else
+    return false;
+  endswitch;
 end;
 
-function has_room(s: slice_t; r: request_t): boolean;
+function can_start(s: slice_t; r: request_t): boolean;
 var
   q: queue_t;
 begin
@@ -166,37 +191,17 @@ begin
   if needs_recirc(r) & results[s][RECIRC_RESULTS].count + results[s][RECIRC_RESULTS].reserved = RESULT_DEPTH then
     return false;
   endif;
-  return true;
+  return !may_recirc(r) | !slot_taken[s][slot_port(q)];
 end;
 
-function can_start(s: slice_t; r: request_t): boolean;
+function new_ready(s: slice_t; p: port_t): boolean;
 begin
-  return has_room(s, r) & (!is_hairpin(r) | granted[s]);
+  return new_queue[s][p].count > 0 & can_start(s, new_queue[s][p].item[0]);
 end;
 
-function hairpin_at_head(s: slice_t): boolean;
+function any_new_ready(s: slice_t): boolean;
 begin
-  if new_queue[s].count = 0 then
-    return false;
-  endif;
-  return is_hairpin(new_queue[s].item[0]);
-end;
-
--- head hairpin held back only by the arbitration or its grant
-function hairpin_passed(s: slice_t): boolean;
-begin
-  if !hairpin_at_head(s) then
-    return false;
-  endif;
-  if !granted[s] & credit[s] = 0 then
-    return false;
-  endif;
-  return has_room(s, new_queue[s].item[0]);
-end;
-
-function new_ready(s: slice_t): boolean;
-begin
-  return new_queue[s].count > 0 & can_start(s, new_queue[s].item[0]);
+  return new_ready(s, 0) | new_ready(s, 1);
 end;
 
 function lane_ready(s: slice_t): boolean;
@@ -204,10 +209,10 @@ begin
   return lane[s].count > 0 & can_start(s, lane[s].item[0]);
 end;
 
-function lane_space(s: slice_t): boolean;
+function lane_space(s: slice_t; p: port_t): boolean;
 begin
   if SHARED_LANE then
-    return new_queue[s].count < NEW_DEPTH;
+    return new_queue[s][p].count < NEW_DEPTH;
   endif;
   return lane[s].count < LANE_DEPTH;
 end;
@@ -224,52 +229,48 @@ begin
   return false;
 end;
 
--- verdict entry kept for the retry in flight
-function verdict_kept(p: port_t): boolean;
-begin
-  if retry_through_queues() then
-    return false;
-  endif;
-  for e: entry_t do
-    if pending[e].state = IN_FLIGHT then
-      if desc[pending[e].tag].port = p then
-        return true;
-      endif;
-    endif;
-  endfor;
-  return false;
-end;
-
 function retry_may_go(e: entry_t): boolean;
 begin
-  if retry_through_queues() then
-    return true;
+  return !retry_in_flight() & !retry_taken[desc[pending[e].tag].port];
+end;
+
+-- the recirculation unit takes every result at once, only the former park waited
+function recirc_takes(s: slice_t): boolean;
+var
+  r: result_t;
+begin
+  if results[s][RECIRC_RESULTS].count = 0 then
+    return false;
   endif;
-  return !retry_in_flight() & !recirc_verdicts[desc[pending[e].tag].port].full;
+  r := results[s][RECIRC_RESULTS].item[0];
+  return !(PARK_WAITS & r.kind = RESULT_PARK & verdicts[desc[r.tag].port].count > 0);
 end;
 
 -- queue operations
 
 procedure push_lane(s: slice_t; r: request_t);
+var
+  p: port_t;
 begin
+  p := desc[r.tag].port;
   if SHARED_LANE then
-    new_queue[s].item[new_queue[s].count] := r;
-    new_queue[s].count := new_queue[s].count + 1;
+    new_queue[s][p].item[new_queue[s][p].count] := r;
+    new_queue[s][p].count := new_queue[s][p].count + 1;
   else
     lane[s].item[lane[s].count] := r;
     lane[s].count := lane[s].count + 1;
   endif;
 end;
 
-procedure pop_new(s: slice_t);
+procedure pop_new(s: slice_t; p: port_t);
 begin
   for i := 0 to NEW_DEPTH - 1 do
     if i + 1 < NEW_DEPTH then
-      new_queue[s].item[i] := new_queue[s].item[i + 1];
+      new_queue[s][p].item[i] := new_queue[s][p].item[i + 1];
     endif;
   endfor;
-  new_queue[s].count := new_queue[s].count - 1;
-  undefine new_queue[s].item[new_queue[s].count];
+  new_queue[s][p].count := new_queue[s][p].count - 1;
+  undefine new_queue[s][p].item[new_queue[s][p].count];
 end;
 
 procedure pop_lane(s: slice_t);
@@ -305,32 +306,59 @@ begin
   undefine recirc_queue[recirc_count];
 end;
 
--- The crossbar grants a waiting hairpin its credit a cycle later and to one slice a cycle.
--- The model grants in the same step, since each slice has its own credit.
-procedure grant_credit(s: slice_t);
+procedure pop_verdict(p: port_t);
 begin
-  if !ONE_CYCLE_GRANT & !granted[s] & credit[s] > 0 & hairpin_at_head(s) then
-    granted[s] := true;
-    credit[s] := credit[s] - 1;
+  for i := 0 to VERDICT_DEPTH - 1 do
+    if i + 1 < VERDICT_DEPTH then
+      verdicts[p].item[i] := verdicts[p].item[i + 1];
+    endif;
+  endfor;
+  verdicts[p].count := verdicts[p].count - 1;
+  undefine verdicts[p].item[verdicts[p].count];
+end;
+
+procedure push_verdict(t: tag_t; a: action_t; u: use_t; s: slice_t);
+var
+  p: port_t;
+  n: 0..VERDICT_DEPTH;
+begin
+  p := desc[t].port;
+  n := verdicts[p].count;
+  if n = VERDICT_DEPTH then
+    error "verdict queue overflow";
   endif;
+  verdicts[p].item[n].tag := t;
+  verdicts[p].item[n].action := a;
+  verdicts[p].item[n].use := u;
+  if u = USE_SLOT then
+    verdicts[p].item[n].origin := s;
+  endif;
+  verdicts[p].count := n + 1;
+end;
+
+procedure return_slot(s: slice_t; p: port_t);
+begin
+  if !slot_taken[s][slot_port(p)] then
+    error "slot returned twice";
+  endif;
+  slot_taken[s][slot_port(p)] := false;
 end;
 
 -- slice start and result
 
 procedure start(s: slice_t; r: request_t);
+var
+  p: port_t;
 begin
+  p := desc[r.tag].port;
   if needs_port(r) then
-    results[s][desc[r.tag].port].reserved := results[s][desc[r.tag].port].reserved + 1;
+    results[s][p].reserved := results[s][p].reserved + 1;
   endif;
   if needs_recirc(r) then
     results[s][RECIRC_RESULTS].reserved := results[s][RECIRC_RESULTS].reserved + 1;
   endif;
-  if is_hairpin(r) then
-    if ONE_CYCLE_GRANT then
-      credit[s] := credit[s] - 1;
-    endif;
-    granted[s] := false;
-    passed[s] := 0;
+  if may_recirc(r) then
+    slot_taken[s][slot_port(p)] := true;
   endif;
   if r.pass = PASS_SECOND then
     desc[r.tag].second_ran := true;
@@ -339,34 +367,42 @@ begin
   active[s] := r;
 end;
 
+-- count the heads that could have started instead
+procedure pass_ready(s: slice_t; skip: port_t; skipping: boolean);
+begin
+  for p: port_t do
+    if !(skipping & p = skip) & new_ready(s, p) then
+      if passed[s][p] = PASSED_LIMIT then
+        error "new descriptor starved";
+      endif;
+      passed[s][p] := passed[s][p] + 1;
+    endif;
+  endfor;
+end;
+
 procedure put_result(s: slice_t; q: queue_t; k: result_kind_t; a: action_t);
 var
   r: request_t;
+  n: 0..RESULT_DEPTH;
 begin
   r := active[s];
+  n := results[s][q].count;
   if results[s][q].reserved = 0 then
     error "result without reserved space";
   endif;
   results[s][q].reserved := results[s][q].reserved - 1;
-  results[s][q].item[results[s][q].count].kind := k;
-  results[s][q].item[results[s][q].count].tag := r.tag;
-  results[s][q].item[results[s][q].count].action := a;
-  if k = RESULT_RETRY then
-    results[s][q].item[results[s][q].count].slot := r.slot;
+  results[s][q].item[n].kind := k;
+  results[s][q].item[n].tag := r.tag;
+  results[s][q].item[n].action := a;
+  if r.pass = PASS_SECOND & q = RECIRC_RESULTS then
+    results[s][q].item[n].origin := r.origin;
   endif;
-  results[s][q].count := results[s][q].count + 1;
+  results[s][q].count := n + 1;
 end;
 
 procedure release(s: slice_t; q: queue_t);
 begin
   results[s][q].reserved := results[s][q].reserved - 1;
-end;
-
-procedure put_recirc_verdict(p: port_t; t: tag_t; a: action_t);
-begin
-  recirc_verdicts[p].full := true;
-  recirc_verdicts[p].item.tag := t;
-  recirc_verdicts[p].item.action := a;
 end;
 
 procedure free_entry(e: entry_t);
@@ -377,8 +413,6 @@ begin
 end;
 
 procedure finish_retry(e: entry_t; t: tag_t; a: action_t);
-var
-  p: port_t;
 begin
   if pending[e].state != IN_FLIGHT then
     error "retry result for an entry without a retry in flight";
@@ -386,18 +420,18 @@ begin
   if pending[e].tag != t then
     error "retry result for another descriptor";
   endif;
-  p := desc[t].port;
-  if recirc_verdicts[p].full & (a = FORWARD | pending[e].timed_out) then
-    error "retry verdict without a verdict entry";
+  if !retry_taken[desc[t].port] then
+    error "retry result without its retry entry";
   endif;
   if a = FORWARD then
-    put_recirc_verdict(p, t, FORWARD);
+    push_verdict(t, FORWARD, USE_RETRY, 0);
     free_entry(e);
   elsif pending[e].timed_out then
-    put_recirc_verdict(p, t, REJECT);
+    push_verdict(t, REJECT, USE_RETRY, 0);
     free_entry(e);
   else
     pending[e].state := IDLE;
+    retry_taken[desc[t].port] := false;
   endif;
 end;
 
@@ -416,18 +450,22 @@ begin
   endfor;
   for p: port_t do
     accepted_count[p] := 0;
-    recirc_verdicts[p].full := false;
-    undefine recirc_verdicts[p].item;
+    verdicts[p].count := 0;
+    undefine verdicts[p].item;
+    retry_taken[p] := false;
+    stopped[p] := false;
   endfor;
   for s: slice_t do
-    new_queue[s].count := 0;
-    undefine new_queue[s].item;
+    for p: port_t do
+      new_queue[s][p].count := 0;
+      undefine new_queue[s][p].item;
+      slot_taken[s][p] := false;
+      passed[s][p] := 0;
+    endfor;
     lane[s].count := 0;
     undefine lane[s].item;
     lane_turn[s] := false;
-    credit[s] := CREDITS;
-    granted[s] := false;
-    passed[s] := 0;
+    port_turn[s] := 0;
     busy[s] := false;
     undefine active[s];
     for q: queue_t do
@@ -451,7 +489,7 @@ ruleset p: port_t; k: kind_t; s: slice_t; target: slice_t do
   rule "accept descriptor"
     accepted_count[p] < (p = 0 ? PORT0_DESCRIPTORS : PORT1_DESCRIPTORS)
     & (k = HAIRPIN | target = s)
-    & new_queue[s].count < NEW_DEPTH
+    & new_queue[s][p].count < NEW_DEPTH
   ==>
   var
     t: tag_t;
@@ -465,47 +503,35 @@ ruleset p: port_t; k: kind_t; s: slice_t; target: slice_t do
     if k = HAIRPIN then
       desc[t].second := target;
     endif;
-    new_queue[s].item[new_queue[s].count].tag := t;
-    new_queue[s].item[new_queue[s].count].pass := PASS_NEW;
-    new_queue[s].count := new_queue[s].count + 1;
-    grant_credit(s);
+    new_queue[s][p].item[new_queue[s][p].count].tag := t;
+    new_queue[s][p].item[new_queue[s][p].count].pass := PASS_NEW;
+    new_queue[s][p].count := new_queue[s][p].count + 1;
   end;
 end;
 
--- crossbar to slice, alternating when both can start
+-- crossbar to slice, lane against new descriptors and port against port in turn
+
+ruleset s: slice_t; p: port_t do
+  rule "start from new queue"
+    new_ready(s, p) & !(lane_ready(s) & lane_turn[s])
+    & !(new_ready(s, 1 - p) & port_turn[s] != p)
+  ==>
+  begin
+    pass_ready(s, p, true);
+    passed[s][p] := 0;
+    start(s, new_queue[s][p].item[0]);
+    pop_new(s, p);
+    lane_turn[s] := true;
+    port_turn[s] := 1 - p;
+  end;
+end;
 
 ruleset s: slice_t do
-  rule "hairpin granted a credit for one step"
-    ONE_CYCLE_GRANT & !granted[s] & credit[s] > 0 & hairpin_at_head(s)
-    & has_room(s, new_queue[s].item[0])
-  ==>
-  begin
-    granted[s] := true;
-  end;
-
-  rule "start from new queue"
-    new_ready(s) & !(lane_ready(s) & lane_turn[s])
-  ==>
-  begin
-    start(s, new_queue[s].item[0]);
-    pop_new(s);
-    grant_credit(s);
-    lane_turn[s] := true;
-  end;
-
   rule "start from recirculation lane"
-    lane_ready(s) & !(new_ready(s) & !lane_turn[s])
+    lane_ready(s) & !(any_new_ready(s) & !lane_turn[s])
   ==>
   begin
-    if hairpin_passed(s) then
-      if passed[s] = PASSED_LIMIT then
-        error "hairpin starved by the recirculation lane";
-      endif;
-      passed[s] := passed[s] + 1;
-    endif;
-    if ONE_CYCLE_GRANT then
-      granted[s] := false;
-    endif;
+    pass_ready(s, 0, false);
     start(s, lane[s].item[0]);
     pop_lane(s);
     lane_turn[s] := false;
@@ -538,39 +564,39 @@ ruleset s: slice_t; hit: boolean do
         else
           put_result(s, q, RESULT_VERDICT, DROP);
           release(s, RECIRC_RESULTS);
-          credit[s] := credit[s] + 1;
-          grant_credit(s);
+          return_slot(s, q);
         endif;
       case V4_SYN:
         if hit then
           put_result(s, q, RESULT_VERDICT, FORWARD);
           release(s, RECIRC_RESULTS);
+          return_slot(s, q);
         else
-          put_result(s, RECIRC_RESULTS, RESULT_PARK, DROP);
+          put_result(s, RECIRC_RESULTS, RESULT_PARK, HELD);
           release(s, q);
         endif;
       endswitch;
     case PASS_SECOND:
-      put_result(s, q, RESULT_VERDICT, FORWARD);
+      if SECOND_PASS_WAITS then
+        put_result(s, q, RESULT_VERDICT, FORWARD);
+        return_slot(r.origin, q);
+      else
+        put_result(s, RECIRC_RESULTS, RESULT_VERDICT, FORWARD);
+      endif;
     case PASS_RETRY:
       if RETRY_BEFORE_HELD & hit then
-        if pending[r.slot].state != IN_FLIGHT then
-          error "retry hit for an entry without a retry in flight";
-        endif;
-        if pending[r.slot].tag != r.tag then
-          error "retry hit for another descriptor";
+        if pending[r.slot].state != IN_FLIGHT | pending[r.slot].tag != r.tag then
+          error "retry hit for an entry without its retry in flight";
         endif;
         put_result(s, q, RESULT_VERDICT, FORWARD);
-        release(s, RECIRC_RESULTS);
         free_entry(r.slot);
-      elsif !retry_through_queues() then
-        -- retry result straight to the recirculation unit
-        finish_retry(r.slot, r.tag, hit ? FORWARD : DROP);
-      elsif RETRY_BEFORE_HELD then
-        put_result(s, RECIRC_RESULTS, RESULT_RETRY, DROP);
-        release(s, q);
+        retry_taken[q] := false;
       else
-        put_result(s, RECIRC_RESULTS, RESULT_RETRY, hit ? FORWARD : DROP);
+        -- retry result straight to the recirculation unit
+        if RETRY_BEFORE_HELD then
+          release(s, q);
+        endif;
+        finish_retry(r.slot, r.tag, hit ? FORWARD : DROP);
       endif;
     endswitch;
     busy[s] := false;
@@ -582,81 +608,75 @@ end;
 
 ruleset s: slice_t do
   rule "recirculation unit takes result"
-    results[s][RECIRC_RESULTS].count > 0
+    recirc_takes(s)
   ==>
   var
     r: result_t;
-    p: port_t;
     free: boolean;
     e: entry_t;
   begin
     r := results[s][RECIRC_RESULTS].item[0];
-    p := desc[r.tag].port;
     switch r.kind
     case RESULT_SECOND:
-      if recirc_count < RECIRC_DEPTH then
-        recirc_queue[recirc_count].tag := r.tag;
-        recirc_queue[recirc_count].target := desc[r.tag].second;
-        recirc_count := recirc_count + 1;
-        pop_result(s, RECIRC_RESULTS);
+      if recirc_count = RECIRC_DEPTH then
+        error "second-pass queue overflow";
       endif;
+      recirc_queue[recirc_count].tag := r.tag;
+      recirc_queue[recirc_count].target := desc[r.tag].second;
+      recirc_queue[recirc_count].origin := s;
+      recirc_count := recirc_count + 1;
     case RESULT_PARK:
-      if !recirc_verdicts[p].full & !verdict_kept(p) then
-        free := false;
-        for i: entry_t do
-          if !free & pending[i].state = FREE then
-            free := true;
-            e := i;
-          endif;
-        endfor;
-        if free then
-          pending[e].tag := r.tag;
-          pending[e].timed_out := false;
-          if RETRY_BEFORE_HELD then
-            pending[e].state := IDLE;
-          else
-            pending[e].state := WAIT_HELD;
-          endif;
-          desc[r.tag].parked := true;
-          put_recirc_verdict(p, r.tag, HELD);
-        else
-          put_recirc_verdict(p, r.tag, DROP);
+      free := false;
+      for i: entry_t do
+        if !free & pending[i].state = FREE then
+          free := true;
+          e := i;
         endif;
-        pop_result(s, RECIRC_RESULTS);
+      endfor;
+      if free then
+        pending[e].tag := r.tag;
+        pending[e].timed_out := false;
+        if RETRY_BEFORE_HELD then
+          pending[e].state := IDLE;
+        else
+          pending[e].state := WAIT_HELD;
+        endif;
+        desc[r.tag].parked := true;
+        push_verdict(r.tag, HELD, USE_SLOT, s);
+      else
+        push_verdict(r.tag, DROP, USE_SLOT, s);
       endif;
-    case RESULT_RETRY:
-      if !recirc_verdicts[p].full then
-        finish_retry(r.slot, r.tag, r.action);
-        pop_result(s, RECIRC_RESULTS);
+    case RESULT_VERDICT:
+      if r.origin != desc[r.tag].slice then
+        error "second-pass verdict for another slot";
       endif;
-    else
-      error "unexpected result on the recirculation queue";
+      push_verdict(r.tag, r.action, USE_SLOT, r.origin);
     endswitch;
+    pop_result(s, RECIRC_RESULTS);
   end;
 end;
 
 -- recirculation ingress lane
 
 rule "second pass enters its lane"
-  recirc_count > 0 & lane_space(recirc_queue[0].target)
+  recirc_count > 0 & lane_space(recirc_queue[0].target, desc[recirc_queue[0].tag].port)
 ==>
 var
   r: request_t;
-  t: tag_t;
 begin
-  t := recirc_queue[0].tag;
-  r.tag := t;
+  r.tag := recirc_queue[0].tag;
   r.pass := PASS_SECOND;
   undefine r.slot;
+  r.origin := recirc_queue[0].origin;
   push_lane(recirc_queue[0].target, r);
-  credit[desc[t].slice] := credit[desc[t].slice] + 1;
-  grant_credit(desc[t].slice);
   pop_recirc();
 end;
 
 ruleset e: entry_t do
   rule "retry enters its lane"
-    pending[e].state = IDLE & lane_space(desc[pending[e].tag].slice) & retry_may_go(e)
+    pending[e].state = IDLE
+    & lane_space(desc[pending[e].tag].slice, desc[pending[e].tag].port)
+    & retry_may_go(e)
   ==>
   var
     r: request_t;
@@ -664,8 +684,10 @@ ruleset e: entry_t do
     r.tag := pending[e].tag;
     r.pass := PASS_RETRY;
     r.slot := e;
+    undefine r.origin;
     push_lane(desc[r.tag].slice, r);
     pending[e].state := IN_FLIGHT;
+    retry_taken[desc[r.tag].port] := true;
   end;
 
   rule "pending entry times out"
@@ -675,16 +697,18 @@ ruleset e: entry_t do
     pending[e].timed_out := true;
   end;
 
+  -- the reject takes over the retry entry that the retry holds
   rule "pending entry expires with a retry in flight"
-    EXPIRE_IN_FLIGHT & pending[e].state != FREE & pending[e].timed_out & !recirc_verdicts[desc[pending[e].tag].port].full
+    EXPIRE_IN_FLIGHT & pending[e].state = IN_FLIGHT & pending[e].timed_out
+    & verdicts[desc[pending[e].tag].port].count < VERDICT_DEPTH
   ==>
   begin
-    put_recirc_verdict(desc[pending[e].tag].port, pending[e].tag, REJECT);
+    push_verdict(pending[e].tag, REJECT, USE_RETRY, 0);
     free_entry(e);
   end;
 end;
 
--- verdict ports, ready at any time
+-- verdict ports, ready at any time until one of them stops for good
 
 procedure deliver(p: port_t; v: verdict_t);
 var
@@ -729,7 +753,8 @@ end;
 
 ruleset p: port_t; source: source_t do
   rule "verdict port takes a verdict"
-    (source < SLICES & results[source][p].count > 0) | (source = SLICES & recirc_verdicts[p].full)
+    !stopped[p]
+    & ((source < SLICES & results[source][p].count > 0) | (source = SLICES & verdicts[p].count > 0))
   ==>
   var
     v: verdict_t;
@@ -742,28 +767,49 @@ ruleset p: port_t; source: source_t do
       v.action := results[source][p].item[0].action;
       pop_result(source, p);
     else
-      v := recirc_verdicts[p].item;
-      recirc_verdicts[p].full := false;
-      undefine recirc_verdicts[p].item;
+      v := verdicts[p].item[0];
+      pop_verdict(p);
+      if v.use = USE_SLOT then
+        return_slot(v.origin, p);
+      else
+        if !retry_taken[p] then
+          error "retry entry returned twice";
+        endif;
+        retry_taken[p] := false;
+      endif;
     endif;
     deliver(p, v);
   end;
 end;
 
--- every descriptor has its final verdict
+ruleset p: port_t do
+  rule "verdict port stops for good"
+    !stopped[0] & !stopped[1]
+  ==>
+  begin
+    stopped[p] := true;
+  end;
+end;
 
-function finished(): boolean;
+-- every descriptor of a port still taking verdicts has its final verdict
+
+function port_finished(p: port_t): boolean;
 begin
   for t: tag_t do
-    if !desc[t].accepted | desc[t].finals != 1 then
+    if tag_port(t) = p & (!desc[t].accepted | desc[t].finals != 1) then
       return false;
     endif;
   endfor;
   return true;
 end;
 
+function flowing_finished(): boolean;
+begin
+  return (stopped[0] | port_finished(0)) & (stopped[1] | port_finished(1));
+end;
+
 rule "all verdicts out"
-  finished()
+  flowing_finished()
 ==>
 begin
 end;
@@ -776,12 +822,14 @@ var
 begin
   n := desc[t].finals;
   for s: slice_t do
-    for i := 0 to NEW_DEPTH - 1 do
-      if i < new_queue[s].count then
-        if new_queue[s].item[i].tag = t then
-          n := n + 1;
+    for p: port_t do
+      for i := 0 to NEW_DEPTH - 1 do
+        if i < new_queue[s][p].count then
+          if new_queue[s][p].item[i].tag = t then
+            n := n + 1;
+          endif;
         endif;
-      endif;
+      endfor;
     endfor;
     for i := 0 to LANE_DEPTH - 1 do
       if i < lane[s].count then
@@ -820,11 +868,13 @@ begin
     endif;
   endfor;
   for p: port_t do
-    if recirc_verdicts[p].full then
-      if recirc_verdicts[p].item.tag = t & recirc_verdicts[p].item.action != HELD then
-        n := n + 1;
+    for i := 0 to VERDICT_DEPTH - 1 do
+      if i < verdicts[p].count then
+        if verdicts[p].item[i].tag = t & verdicts[p].item[i].action != HELD then
+          n := n + 1;
+        endif;
       endif;
-    endif;
+    endfor;
   endfor;
   return n;
 end;
@@ -834,52 +884,100 @@ invariant "one owner per descriptor"
     desc[t].accepted -> owners(t) = 1
   endforall;
 
--- credits are conserved
+-- a slot is taken exactly while one descriptor holds it
 
-function charged(s: slice_t): 0..16;
+function slot_holders(s: slice_t; p: port_t): 0..16;
+var
+  n: 0..16;
+  r: request_t;
+  x: result_t;
+begin
+  n := 0;
+  for k: slice_t do
+    if busy[k] then
+      r := active[k];
+      if slot_port(desc[r.tag].port) = p then
+        if (may_recirc(r) & k = s) | (r.pass = PASS_SECOND & r.origin = s) then
+          n := n + 1;
+        endif;
+      endif;
+    endif;
+    for i := 0 to LANE_DEPTH - 1 do
+      if i < lane[k].count then
+        if lane[k].item[i].pass = PASS_SECOND & lane[k].item[i].origin = s & slot_port(desc[lane[k].item[i].tag].port) = p then
+          n := n + 1;
+        endif;
+      endif;
+    endfor;
+    for i := 0 to NEW_DEPTH - 1 do
+      if i < new_queue[k][p].count & SHARED_LANE then
+        if new_queue[k][p].item[i].pass = PASS_SECOND & new_queue[k][p].item[i].origin = s then
+          n := n + 1;
+        endif;
+      endif;
+    endfor;
+    for i := 0 to RESULT_DEPTH - 1 do
+      if i < results[k][RECIRC_RESULTS].count then
+        x := results[k][RECIRC_RESULTS].item[i];
+        if slot_port(desc[x.tag].port) = p then
+          if (x.kind != RESULT_VERDICT & k = s) | (x.kind = RESULT_VERDICT & x.origin = s) then
+            n := n + 1;
+          endif;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  for i := 0 to RECIRC_DEPTH - 1 do
+    if i < recirc_count then
+      if recirc_queue[i].origin = s & slot_port(desc[recirc_queue[i].tag].port) = p then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  for q: port_t do
+    for i := 0 to VERDICT_DEPTH - 1 do
+      if i < verdicts[q].count & slot_port(q) = p then
+        if verdicts[q].item[i].use = USE_SLOT & verdicts[q].item[i].origin = s then
+          n := n + 1;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  return n;
+end;
+
+invariant "slots held by one descriptor each"
+  forall s: slice_t do
+    forall p: port_t do
+      slot_holders(s, p) = (slot_taken[s][p] ? 1 : 0)
+    endforall
+  endforall;
+
+function retry_holders(p: port_t): 0..16;
 var
   n: 0..16;
 begin
   n := 0;
-  for t: tag_t do
-    if desc[t].accepted & desc[t].finals = 0 then
-      if desc[t].kind = HAIRPIN & desc[t].slice = s then
-        if busy[s] then
-          if active[s].tag = t & active[s].pass = PASS_NEW then
-            n := n + 1;
-          endif;
-        endif;
-        for i := 0 to RESULT_DEPTH - 1 do
-          if i < results[s][RECIRC_RESULTS].count then
-            if results[s][RECIRC_RESULTS].item[i].tag = t & results[s][RECIRC_RESULTS].item[i].kind = RESULT_SECOND then
-              n := n + 1;
-            endif;
-          endif;
-        endfor;
-        for i := 0 to RECIRC_DEPTH - 1 do
-          if i < recirc_count then
-            if recirc_queue[i].tag = t then
-              n := n + 1;
-            endif;
-          endif;
-        endfor;
+  for e: entry_t do
+    if pending[e].state = IN_FLIGHT then
+      if desc[pending[e].tag].port = p then
+        n := n + 1;
       endif;
     endif;
   endfor;
-  if granted[s] & !ONE_CYCLE_GRANT then
-    n := n + 1;
-  endif;
+  for i := 0 to VERDICT_DEPTH - 1 do
+    if i < verdicts[p].count then
+      if verdicts[p].item[i].use = USE_RETRY then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
   return n;
 end;
 
-invariant "credits conserved"
-  forall s: slice_t do
-    credit[s] + charged(s) = CREDITS
-  endforall;
-
-invariant "grant held by the head hairpin"
-  forall s: slice_t do
-    granted[s] -> hairpin_at_head(s)
+invariant "retry entry held by one retry"
+  forall p: port_t do
+    retry_holders(p) = (retry_taken[p] ? 1 : 0)
   endforall;
 
 invariant "reservations within the queue"
@@ -889,5 +987,5 @@ invariant "reservations within the queue"
     endforall
   endforall;
 
-liveness "every descriptor can still get its verdict"
-  finished();
+liveness "every descriptor of a flowing port can still get its verdict"
+  flowing_finished();
