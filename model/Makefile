@@ -48,8 +48,7 @@ counterexamples: | $(BUILD)
 	  timeout $(TIME_LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "$$name: no counterexample"; exit 1; fi; \
 	  if [ $$status -eq 124 ]; then echo "$$name: time limit"; exit 1; fi; \
-	  message=$$(grep -m 1 'violated' $(BUILD)/$$name.log); \
-	  [ -n "$$message" ] || message=$$(grep -A 2 'error trace for' $(BUILD)/$$name.log | sed -n 3p); \
+	  message=$$(awk '/error trace for/ { found = 1; next } found && NF { sub(/^[ \t]+/, ""); print; exit }' $(BUILD)/$$name.log); \
 	  echo "$$name: $$message"; \
 	done
 
