@@ -89,9 +89,10 @@ register outside the two synchronizers uses a synchronous reset or none.
 
 Core reset alone
    ``desc0_ready`` and ``desc1_ready`` are registered from the stop signal, so
-   they fall three cycles before the logic behind them is reset. A
-   descriptor accepted before the ready outputs fell is discarded by the reset
-   and gets no verdict. Every queue, the pending table, the counters and the
+   they fall three cycles before the logic behind them is reset. Every
+   descriptor taken at ``clk`` edges 1 to 3 after ``rst_n`` falls, and every
+   descriptor whose verdict has not been taken by edge 6, is discarded by the
+   reset and gets no verdict. Every queue, the pending table, the counters and the
    time base are cleared. When the reset is released, each slice clears the valid bit of
    every session (256 write cycles, all ways at once) and the ready outputs
    stay low until the last slice has finished. The register domain keeps its
@@ -165,14 +166,16 @@ Units
      - top
      - per slice a two-entry new-descriptor queue for each port with a bypass
        into the request register, a two-entry recirculation lane, the request
-       register, result queues of four entries for each verdict port and one
-       entry for the recirculation unit, the credit pool, a verdict arbiter per
-       port, and register stages for the shared signals near each slice column
+       register, result queues of four entries for each verdict port and two
+       entries for the recirculation unit, and a pending slot for each port;
+       the hairpin credits of each port, a verdict arbiter per port, and
+       register stages for the shared signals near each slice column
    * - ``nat_recirc``
      - top
-     - second-pass queue of eight entries, pending-SYN table of 16 entries,
-       verdict queues of two entries per port for held, final and reject
-       verdicts
+     - second-pass queue of 16 entries, pending-SYN table of eight entries for
+       each port, and
+       for each port a verdict queue of ``SLICES + 9`` entries for held, drop,
+       final, reject and second-pass verdicts
    * - ``nat_regs``
      - top
      - AXI4-Lite slave, configuration registers and counter read-out, in
@@ -301,10 +304,11 @@ neither state nor time.
 TCP states
 ~~~~~~~~~~
 
-The states and transitions follow RFC 6146, "Stateful NAT64: Network Address
-and Protocol Translation from IPv6 Clients to IPv4 Servers", section 3.5.2. An
-in-window packet sets ``last_seen = time_now`` and then applies the first of
-RST, SYN and FIN that its row names.
+The states, transitions and session lifetimes follow RFC 6146, "Stateful
+NAT64: Network Address and Protocol Translation from IPv6 Clients to IPv4
+Servers", section 3.5.2. An in-window packet takes the first row of its state
+that it matches, and a row marked yes in the last column sets the session's
+lifetime by writing ``last_seen = time_now``.
 
 .. list-table::
    :header-rows: 1
@@ -312,37 +316,63 @@ RST, SYN and FIN that its row names.
    * - State
      - Event
      - Next state
+     - Sets ``last_seen``
    * - ``V6_INIT``
      - SYN from the IPv4 side
      - ``ESTABLISHED``
+     - yes
+   * - ``V6_INIT``
+     - SYN from the IPv6 side
+     - ``V6_INIT``
+     - yes
    * - ``V4_INIT``
      - SYN from the IPv6 side
      - ``ESTABLISHED``
+     - yes
    * - ``ESTABLISHED``
      - RST
      - ``TRANS``
+     - yes
    * - ``ESTABLISHED``
      - FIN from the IPv4 side
      - ``V4_FIN_RCV``
+     - no
    * - ``ESTABLISHED``
      - FIN from the IPv6 side
      - ``V6_FIN_RCV``
+     - no
+   * - ``ESTABLISHED``
+     - any other packet
+     - ``ESTABLISHED``
+     - yes
    * - ``V4_FIN_RCV``
      - FIN from the IPv6 side
      - ``V6_V4_FIN_RCV``
+     - yes
+   * - ``V4_FIN_RCV``
+     - any other packet
+     - ``V4_FIN_RCV``
+     - yes
    * - ``V6_FIN_RCV``
      - FIN from the IPv4 side
      - ``V6_V4_FIN_RCV``
+     - yes
+   * - ``V6_FIN_RCV``
+     - any other packet
+     - ``V6_FIN_RCV``
+     - yes
    * - ``TRANS``
      - any packet without RST
      - ``ESTABLISHED``
+     - yes
 
-Every other event leaves the state as it is. ``V6_V4_FIN_RCV`` is left only by
-expiry. The verdict of a hit is a forward with ``REASON_SESSION``. The default
-timeouts follow the same section. At the reset tick period of 300,000,000
-cycles (0.25 s at 1.2 GHz) the established timeout of 29,760 ticks is 2 h 4 min,
-the transitory timeout of 960 ticks is 4 min and the SYN timeout of 24 ticks is
-6 s.
+Any other in-window packet leaves the state and ``last_seen`` as they are, so
+``V6_V4_FIN_RCV`` is left only by expiry, a transitory timeout after it was
+entered. The verdict of a hit is a forward with ``REASON_SESSION``. The
+default timeouts follow the same section. At the reset tick period of
+300,000,000 cycles (0.25 s at 1.2 GHz) the established timeout of 29,760
+ticks is 2 h 4 min, the transitory timeout of 960 ticks is 4 min and the SYN
+timeout of 24 ticks is 6 s.
 
 Aging
 ~~~~~
@@ -415,10 +445,11 @@ way.
   deletion frees its way at once.
 * The window result of the operation one slot ahead is known only in its stage
   5, which is the younger operation's stage 3. Stage 3 therefore takes that
-  way as live and computes its expiry both for the refreshed entry (the ahead
-  operation's time and new state) and for the stored one. Stage 4 selects with
-  the window result, and a way that turns out expired is removed from the hit
-  and returned to the free ways before the victim is chosen.
+  way as live and computes its expiry both for the entry the ahead operation
+  would write (its new state, and its own time if it sets ``last_seen``) and
+  for the stored one. Stage 4 selects with the window result, and a way that
+  turns out expired is removed from the hit and returned to the free ways
+  before the victim is chosen.
 * The state, time and window fields of the operation one slot ahead, leaving
   its stage 5, replace the younger operation's data at the input of stage 4.
 
@@ -438,24 +469,28 @@ session update and sends ``RESULT_SECOND`` instead, which carries the
 descriptor with ``nat_addr`` and ``remote_addr`` exchanged, ``nat_port`` and
 ``remote_port`` exchanged and ``dir = 1``. The recirculation unit queues it and feeds it through
 the recirculation lane of the ingress into the target slice's recirculation
-lane, and the second pass makes the verdict. If the outbound pass drops, it
-makes its own verdict, sends no second pass and returns its credit. A second
+lane, and the second pass makes the verdict, which returns through the
+recirculation unit. If the outbound pass drops, it makes its own verdict,
+sends no second pass and returns its credit. A second
 pass never hairpins again, and a second-pass SYN that misses is inserted in
 state ``V4_INIT`` rather than parked, because its outbound pass has shown that
 the connection starts inside.
 
 A new opening SYN from the IPv4 side that misses is parked. The recirculation
-unit stores it in a free entry of the 16-entry pending table, where a counter
-starts counting the ticks of ``time_now`` since the park, and sends a held
-verdict (``ACTION_HELD``, ``REASON_PARKED``, states ``CLOSED``, handle fields
-0) at once. If the table is full it sends a drop with ``REASON_PENDING_FULL``
-instead. An entry's retry interval starts when its held verdict has left its
+unit stores it in a free entry of the pending table, where a counter starts
+counting the ticks of ``time_now`` since the park, and sends a held verdict
+(``ACTION_HELD``, ``REASON_PARKED``, states ``CLOSED``, handle fields 0) at
+once. The table has eight entries for each port (entries 0 to 7 for port 0, 8
+to 15 for port 1), so a port whose verdicts are not taken fills only its own.
+If the port's eight entries are in use the unit sends a drop with
+``REASON_PENDING_FULL`` instead. An entry's retry interval starts when its held verdict has left its
 verdict port, and the entry is retried with ``PASS_RETRY`` and its slot number
 each time ``RETRY_INTERVAL`` cycles have passed. The table has at most one
 retry in flight, and entries that are due take turns. A retry is sent only
-when the recirculation unit's verdict queue for its port is empty, and it
-keeps an entry of that queue until its result returns. An entry with a retry
-in flight is neither retried nor expired. When the retry's result returns:
+while the retry entry of its port's verdict queue is free, and it keeps that
+entry until its result returns, so due entries of a port whose entry is taken
+wait and the other port's entries go ahead. An entry with a retry in flight is
+neither retried nor expired. When the retry's result returns:
 
 * A verdict with a reason other than ``REASON_MISS`` (a hit, possibly dropped
   for its window) goes to the entry's port and frees the entry.
@@ -470,91 +505,113 @@ final verdict on the same port.
 Credits and queues
 ------------------
 
-The crossbar reserves space in every result queue that a request's result may
-need before it raises ``req_valid``, so a slice result is never refused and
-the slice has no ``res_ready``. A new hairpinned descriptor needs a verdict
-entry and a recirculation entry, a new IPv4-side opening SYN needs both as
-well, and second passes and other new descriptors need a verdict entry. A retry
-reserves nothing, because only one retry is in flight and its result bypasses
-the recirculation result queue, going to the recirculation unit ahead of the
-queued results. The reservation the result did not use is released when the
-result leaves the slice.
+The crossbar reserves space for every result that a request may give before
+it raises ``req_valid``, so a slice result is never refused and the slice has
+no ``res_ready``. A new descriptor reserves an entry in its slice's result
+queue for its port. A new hairpinned descriptor and a new IPv4-side opening SYN
+also reserve one of the slice's two recirculation result entries, and so does
+every second pass, whose verdict goes through that entry to the recirculation
+unit. A retry reserves nothing, because only one retry is in flight and its
+result goes to the recirculation unit ahead of the queued results. The
+reservation that the result did not use is released when the result leaves the
+slice.
 
-A new hairpinned descriptor is sent to a slice only while the crossbar holds a
-recirculation credit for it. There are eight credits, shared by all slices. A
-hairpinned descriptor waiting at the head of its new-descriptor queue takes a
-credit as soon as one is granted, and its slice keeps that credit until the
-descriptor starts, so the descriptor can start in the first cycle in which its
-result entries are free and the alternation with the recirculation lane
-applies. A credit returns when its second pass enters a recirculation lane, or
-when the slice pulses ``recirc_credit`` because the outbound pass made its own
-verdict. The recirculation queue of ``nat_recirc`` holds one second pass for
-every credit (eight entries).
+The results that the recirculation unit is sent all have a place reserved
+before their descriptor starts, so it takes every one at once:
 
-Each slice has a new-descriptor queue for each port, so a verdict port that
-is not ready holds back only its own descriptors, and a recirculation lane of
-two entries that new descriptors never use. The two ports take turns when both
-can start, and so do the lane and the new descriptors. The ingress lanes pop
-independently, so under load descriptors of one set from the two ports can
-reach a slice in either order. Only when a port 0 and a port 1 descriptor of
-one set reach the crossbar in the same cycle is the order fixed, with port 0
-first.
+* A new hairpinned descriptor starts only while its slice holds a hairpin
+  credit of its port. Each port has eight. A hairpin waiting at the head of
+  its new-descriptor queue takes a credit as soon as one is granted, one slice
+  a cycle for each port, and its slice keeps the credit until the descriptor
+  starts. The credit returns when the outbound pass makes its own verdict, or
+  when the second pass's verdict leaves the recirculation unit for its verdict
+  port.
+* A new IPv4-side opening SYN starts only while its slice's pending slot for
+  its port is free, and takes it. The slot returns with the SYN's own verdict,
+  or when its held verdict or ``REASON_PENDING_FULL`` drop leaves the
+  recirculation unit.
+* The second-pass queue holds one second pass for every credit of both ports
+  (16). Each verdict queue holds one verdict for every pending slot and every
+  credit of its port and one for a retry (``SLICES + 9``).
 
-The recirculation unit keeps at most one retry in flight. Before sending it,
-the unit waits until the verdict queue of the entry's port and its input
-register hold nothing for that port, and it keeps one entry of that queue free
-until the retry's result returns. A retry therefore reserves no result entry in
-the crossbar, and its result is taken from the slice's column register ahead
-of all other results.
+The slice pulses ``recirc_credit`` with the verdict of a descriptor that could
+have recirculated (a hairpinned outbound pass or an IPv4-side opening SYN), so
+the crossbar frees its recirculation result entry and its credit or slot.
 
-The loop cannot deadlock or starve, for these reasons:
+Each slice has a new-descriptor queue for each port and a recirculation lane
+of two entries that new descriptors never use. The two ports take turns when
+both can start, and so do the lane and the new descriptors. The ingress lanes
+pop independently, so descriptors of one set from the two ports reach a slice
+in either order, and the order in which they start is free, also when both
+reach the crossbar in the same cycle. Descriptors of one port start in the
+order accepted, so a new descriptor waits behind a hairpin or an IPv4-side
+opening SYN of its port and slice that waits for a credit or the slot.
+
+A verdict port that is never ready stops only its own descriptors. Its result
+queues, then its new-descriptor queues and its ingress lane fill, and its
+credits, slots and verdict queue in the recirculation unit end held by its own
+results. No resource shared by the two ports waits for a verdict port:
+
+* A second pass needs only a recirculation result entry of its slice, whose
+  results the recirculation unit takes at once, so the recirculation lanes and
+  the ingress recirculation lane drain whatever the verdict ports do.
+* A park is always taken, and its verdict uses its slot's queue entry. Each
+  port parks in its own eight pending entries.
+* A retry of the held port is never started once its retry entry is taken,
+  and the retry choice passes over that port's entries.
+
+The loop cannot deadlock or starve with both ports ready, for these reasons:
 
 * A retry waits only for the request register, which the alternation gives it.
-* A second pass needs only a verdict entry, and verdict queues drain whenever
-  the verdict ports take transfers.
-* The recirculation queue has an entry for every credit, and every second pass
-  between its slice and its lane holds a credit, as does every waiting
-  hairpinned descriptor, so the queue always has room for a second pass.
-* The recirculation result entry of a slice is held only by a second pass, a
-  park or a verdict, each of which leaves for the recirculation queue or a
-  verdict queue, so a new descriptor that waits for it gets it in bounded time.
+* A second pass waits only for a recirculation result entry, and every
+  result in those entries is taken in bounded time.
+* A credit or slot is held by one descriptor until its verdict leaves, and
+  verdict queues drain whenever their ports take transfers.
 * A park and a retry result end in the pending table or in a verdict, and the
-  table drops when it is full.
-
-An earlier form of this loop granted a credit for one cycle only and let
-retries take the slice's single recirculation result entry. The testbench's
-``retry_behind_second_pass`` test (retries every cycle into a slice that also
-takes most second passes) then starved the waiting hairpins for ever, and the
-ingress lanes filled behind them. The rules above remove that case.
+  table drops a port's parks when that port's entries are in use.
 
 The protocol model below checks this argument at its smallest size.
 
 Latency
 -------
 
-Without contention a descriptor takes 15 cycles from the edge on which
-``descN_valid`` and ``descN_ready`` are both high to the edge on which its
-``verdictN_valid`` rises. This holds for verdicts made in a slice and for held
-verdicts, but not for hairpinned descriptors, whose second pass adds a
-round through the recirculation unit. The limit is 16.
+Without contention, a verdict made in a slice (an insert, a hit or a miss)
+raises its ``verdictN_valid`` 12 or 13 cycles after the edge on which
+``descN_valid`` and ``descN_ready`` are both high, and a held verdict 14 or 15
+cycles after it. The extra cycle is a wait for the slice's next read slot,
+which comes every other cycle. Hairpinned descriptors take longer, because
+their second pass adds a round through the recirculation unit. The limit is 16.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cycles
+     - Slice verdict
+     - Held verdict
    * - ingress (hash register, lane queue)
+     - 2
      - 2
    * - crossbar request register, through the new-descriptor queue's bypass
      - 1
-   * - slice (port register, wait for a read slot, stages 0 to 6)
-     - 10
-   * - crossbar column register
      - 1
+   * - slice request register, after a wait of up to one cycle for a read slot
+     - 1 or 2
+     - 1 or 2
+   * - slice stages 0 to 5
+     - 6
+     - 6
+   * - crossbar column register (stage 6)
+     - 1
+     - 1
+   * - crossbar result register and verdict queue of the recirculation unit
+     - 0
+     - 2
    * - verdict arbiter and output register
      - 1
+     - 1
    * - total
-     - 15
+     - 12 or 13
+     - 14 or 15
 
 The input register is loaded on the edge that takes the descriptor and is not
 counted. A verdict arbiter built in two levels would add one cycle (16). The
