@@ -30,7 +30,7 @@ FIXES_OFF := \
   messages:SHARED_LANE=true:r1_shared_lane \
   messages:RETRY_BEFORE_HELD=true:r6_retry_before_held \
   messages:EXPIRE_IN_FLIGHT=true:r6_expire_in_flight \
-  messages:SHARED_SLOT=true:shared_slot \
+  messages:SHARED_CREDITS=true:shared_credits \
   messages:SECOND_PASS_WAITS=true:second_pass_waits \
   messages:PARK_WAITS=true:park_waits \
   pipeline:NO_KEY_FORWARD=true:r2_no_key_forward \

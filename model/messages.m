@@ -6,9 +6,12 @@ const
   LANE_DEPTH: 1;
   RESULT_DEPTH: 1;
   RECIRC_RESULTS: 2;
-  RECIRC_DEPTH: 4;
-  VERDICT_DEPTH: 3;
-  PENDING: 2;
+
+  -- one credit for each port lets two slices ask for it at once and run the pool dry
+  CREDITS: 1;
+  PENDING: 1;
+  RECIRC_DEPTH: 2 * CREDITS;
+  VERDICT_DEPTH: SLICES + CREDITS + 1;
 
   -- true puts second passes and retries into the new-descriptor queue of their port (no
   -- recirculation lane)
@@ -21,8 +24,8 @@ const
   -- true lets a pending entry expire while its retry is in flight
   EXPIRE_IN_FLIGHT: false;
 
-  -- true gives each slice one recirculation slot for both ports
-  SHARED_SLOT: false;
+  -- true draws the hairpin credits of both ports from one pool of 2 * CREDITS
+  SHARED_CREDITS: false;
 
   -- true starts a second pass only with room in its port's result queue, and its verdict leaves
   -- as a slice verdict
@@ -32,10 +35,11 @@ const
   -- as with the former one-entry queue
   PARK_WAITS: false;
 
-  -- Murphi checks no fairness, so starvation is bounded instead. Lane and new descriptors take
-  -- turns, and so do the two ports, so a new descriptor that can start is passed by at most two
-  -- lane starts and one start of the other port.
-  PASSED_LIMIT: 3;
+  -- Murphi checks no fairness, so starvation is bounded instead. The ports take turns on every
+  -- load, and lane and new descriptors only when both could start, so a new descriptor that can
+  -- start is passed by at most two lane starts and one start of the other port. The third start
+  -- needs a fourth descriptor, so three descriptors give two.
+  PASSED_LIMIT: 2;
 
 type
   slice_t: 0..SLICES-1;
@@ -43,25 +47,24 @@ type
   queue_t: 0..RECIRC_RESULTS;
   source_t: 0..SLICES;
   tag_t: 0..PORT0_DESCRIPTORS+PORT1_DESCRIPTORS-1;
-  entry_t: 0..PENDING-1;
+  entry_t: 0..2*PENDING-1;
+  credit_t: 0..2*CREDITS;
   kind_t: enum { PLAIN, HAIRPIN, V4_SYN };
   pass_t: enum { PASS_NEW, PASS_SECOND, PASS_RETRY };
   action_t: enum { FORWARD, DROP, REJECT, HELD };
   result_kind_t: enum { RESULT_VERDICT, RESULT_SECOND, RESULT_PARK };
   entry_state_t: enum { FREE, WAIT_HELD, IDLE, IN_FLIGHT };
-  use_t: enum { USE_SLOT, USE_RETRY };
+  use_t: enum { USE_SLOT, USE_CREDIT, USE_RETRY };
 
   request_t: record
     tag: tag_t;
     pass: pass_t;
     slot: entry_t;
-    origin: slice_t;
   end;
 
   result_t: record
     kind: result_kind_t;
     tag: tag_t;
-    origin: slice_t;
     action: action_t;
   end;
 
@@ -103,7 +106,6 @@ type
   recirc_item_t: record
     tag: tag_t;
     target: slice_t;
-    origin: slice_t;
   end;
 
   entry_rec_t: record
@@ -125,6 +127,9 @@ var
   lane_turn: array[slice_t] of boolean;
   port_turn: array[slice_t] of port_t;
   slot_taken: array[slice_t] of array[port_t] of boolean;
+  credits: array[port_t] of credit_t;
+  granted: array[slice_t] of array[port_t] of boolean;
+  grant_next: array[port_t] of slice_t;
   passed: array[slice_t] of array[port_t] of 0..PASSED_LIMIT;
   busy: array[slice_t] of boolean;
   active: array[slice_t] of request_t;
@@ -143,9 +148,14 @@ begin
   return t < PORT0_DESCRIPTORS ? 0 : 1;
 end;
 
-function slot_port(p: port_t): port_t;
+function pool(p: port_t): port_t;
 begin
-  return SHARED_SLOT ? 0 : p;
+  return SHARED_CREDITS ? 0 : p;
+end;
+
+function entry_port(e: entry_t): port_t;
+begin
+  return e < PENDING ? 0 : 1;
 end;
 
 function may_recirc(r: request_t): boolean;
@@ -191,7 +201,13 @@ begin
   if needs_recirc(r) & results[s][RECIRC_RESULTS].count + results[s][RECIRC_RESULTS].reserved = RESULT_DEPTH then
     return false;
   endif;
-  return !may_recirc(r) | !slot_taken[s][slot_port(q)];
+  if !may_recirc(r) then
+    return true;
+  endif;
+  if desc[r.tag].kind = HAIRPIN then
+    return granted[s][q];
+  endif;
+  return !slot_taken[s][q];
 end;
 
 function new_ready(s: slice_t; p: port_t): boolean;
@@ -338,10 +354,18 @@ end;
 
 procedure return_slot(s: slice_t; p: port_t);
 begin
-  if !slot_taken[s][slot_port(p)] then
+  if !slot_taken[s][p] then
     error "slot returned twice";
   endif;
-  slot_taken[s][slot_port(p)] := false;
+  slot_taken[s][p] := false;
+end;
+
+procedure return_credit(p: port_t);
+begin
+  if credits[pool(p)] = (SHARED_CREDITS ? 2 * CREDITS : CREDITS) then
+    error "credit returned twice";
+  endif;
+  credits[pool(p)] := credits[pool(p)] + 1;
 end;
 
 -- slice start and result
@@ -358,7 +382,11 @@ begin
     results[s][RECIRC_RESULTS].reserved := results[s][RECIRC_RESULTS].reserved + 1;
   endif;
   if may_recirc(r) then
-    slot_taken[s][slot_port(p)] := true;
+    if desc[r.tag].kind = HAIRPIN then
+      granted[s][p] := false;
+    else
+      slot_taken[s][p] := true;
+    endif;
   endif;
   if r.pass = PASS_SECOND then
     desc[r.tag].second_ran := true;
@@ -394,9 +422,6 @@ begin
   results[s][q].item[n].kind := k;
   results[s][q].item[n].tag := r.tag;
   results[s][q].item[n].action := a;
-  if r.pass = PASS_SECOND & q = RECIRC_RESULTS then
-    results[s][q].item[n].origin := r.origin;
-  endif;
   results[s][q].count := n + 1;
 end;
 
@@ -454,12 +479,15 @@ begin
     undefine verdicts[p].item;
     retry_taken[p] := false;
     stopped[p] := false;
+    credits[p] := SHARED_CREDITS ? (p = 0 ? 2 * CREDITS : 0) : CREDITS;
+    grant_next[p] := 0;
   endfor;
   for s: slice_t do
     for p: port_t do
       new_queue[s][p].count := 0;
       undefine new_queue[s][p].item;
       slot_taken[s][p] := false;
+      granted[s][p] := false;
       passed[s][p] := 0;
     endfor;
     lane[s].count := 0;
@@ -509,6 +537,39 @@ ruleset p: port_t; k: kind_t; s: slice_t; target: slice_t do
   end;
 end;
 
+-- hairpin credits, one slice at a time for each port in rotating order
+
+function wants_credit(s: slice_t; p: port_t): boolean;
+begin
+  return !granted[s][p] & new_queue[s][p].count > 0
+         & new_queue[s][p].item[0].pass = PASS_NEW & desc[new_queue[s][p].item[0].tag].kind = HAIRPIN;
+end;
+
+function grant_first(s: slice_t; p: port_t): boolean;
+var
+  k: slice_t;
+begin
+  k := grant_next[p];
+  while k != s do
+    if wants_credit(k, p) then
+      return false;
+    endif;
+    k := (k + 1) % SLICES;
+  endwhile;
+  return true;
+end;
+
+ruleset s: slice_t; p: port_t do
+  rule "credit granted"
+    wants_credit(s, p) & credits[pool(p)] > 0 & grant_first(s, p)
+  ==>
+  begin
+    credits[pool(p)] := credits[pool(p)] - 1;
+    granted[s][p] := true;
+    grant_next[p] := (s + 1) % SLICES;
+  end;
+end;
+
 -- crossbar to slice, lane against new descriptors and port against port in turn
 
 ruleset s: slice_t; p: port_t do
@@ -517,11 +578,13 @@ ruleset s: slice_t; p: port_t do
     & !(new_ready(s, 1 - p) & port_turn[s] != p)
   ==>
   begin
+    if lane_ready(s) then
+      lane_turn[s] := true;
+    endif;
     pass_ready(s, p, true);
     passed[s][p] := 0;
     start(s, new_queue[s][p].item[0]);
     pop_new(s, p);
-    lane_turn[s] := true;
     port_turn[s] := 1 - p;
   end;
 end;
@@ -531,10 +594,12 @@ ruleset s: slice_t do
     lane_ready(s) & !(any_new_ready(s) & !lane_turn[s])
   ==>
   begin
+    if any_new_ready(s) then
+      lane_turn[s] := false;
+    endif;
     pass_ready(s, 0, false);
     start(s, lane[s].item[0]);
     pop_lane(s);
-    lane_turn[s] := false;
   end;
 end;
 
@@ -564,7 +629,7 @@ ruleset s: slice_t; hit: boolean do
         else
           put_result(s, q, RESULT_VERDICT, DROP);
           release(s, RECIRC_RESULTS);
-          return_slot(s, q);
+          return_credit(q);
         endif;
       case V4_SYN:
         if hit then
@@ -579,7 +644,7 @@ ruleset s: slice_t; hit: boolean do
     case PASS_SECOND:
       if SECOND_PASS_WAITS then
         put_result(s, q, RESULT_VERDICT, FORWARD);
-        return_slot(r.origin, q);
+        return_credit(q);
       else
         put_result(s, RECIRC_RESULTS, RESULT_VERDICT, FORWARD);
       endif;
@@ -614,6 +679,7 @@ ruleset s: slice_t do
     r: result_t;
     free: boolean;
     e: entry_t;
+    p: port_t;
   begin
     r := results[s][RECIRC_RESULTS].item[0];
     switch r.kind
@@ -623,12 +689,12 @@ ruleset s: slice_t do
       endif;
       recirc_queue[recirc_count].tag := r.tag;
       recirc_queue[recirc_count].target := desc[r.tag].second;
-      recirc_queue[recirc_count].origin := s;
       recirc_count := recirc_count + 1;
     case RESULT_PARK:
+      p := desc[r.tag].port;
       free := false;
       for i: entry_t do
-        if !free & pending[i].state = FREE then
+        if !free & pending[i].state = FREE & entry_port(i) = p then
           free := true;
           e := i;
         endif;
@@ -647,10 +713,7 @@ ruleset s: slice_t do
         push_verdict(r.tag, DROP, USE_SLOT, s);
       endif;
     case RESULT_VERDICT:
-      if r.origin != desc[r.tag].slice then
-        error "second-pass verdict for another slot";
-      endif;
-      push_verdict(r.tag, r.action, USE_SLOT, r.origin);
+      push_verdict(r.tag, r.action, USE_CREDIT, 0);
     endswitch;
     pop_result(s, RECIRC_RESULTS);
   end;
@@ -667,7 +730,6 @@ begin
   r.tag := recirc_queue[0].tag;
   r.pass := PASS_SECOND;
   undefine r.slot;
-  r.origin := recirc_queue[0].origin;
   push_lane(recirc_queue[0].target, r);
   pop_recirc();
 end;
@@ -684,7 +746,6 @@ ruleset e: entry_t do
     r.tag := pending[e].tag;
     r.pass := PASS_RETRY;
     r.slot := e;
-    undefine r.origin;
     push_lane(desc[r.tag].slice, r);
     pending[e].state := IN_FLIGHT;
     retry_taken[desc[r.tag].port] := true;
@@ -771,6 +832,8 @@ ruleset p: port_t; source: source_t do
       pop_verdict(p);
       if v.use = USE_SLOT then
         return_slot(v.origin, p);
+      elsif v.use = USE_CREDIT then
+        return_credit(p);
       else
         if !retry_taken[p] then
           error "retry entry returned twice";
@@ -884,7 +947,7 @@ invariant "one owner per descriptor"
     desc[t].accepted -> owners(t) = 1
   endforall;
 
--- a slot is taken exactly while one descriptor holds it
+-- a slot is taken exactly while one IPv4 opening SYN holds it
 
 function slot_holders(s: slice_t; p: port_t): 0..16;
 var
@@ -893,55 +956,26 @@ var
   x: result_t;
 begin
   n := 0;
-  for k: slice_t do
-    if busy[k] then
-      r := active[k];
-      if slot_port(desc[r.tag].port) = p then
-        if (may_recirc(r) & k = s) | (r.pass = PASS_SECOND & r.origin = s) then
-          n := n + 1;
-        endif;
-      endif;
+  if busy[s] then
+    r := active[s];
+    if may_recirc(r) & desc[r.tag].kind = V4_SYN & desc[r.tag].port = p then
+      n := n + 1;
     endif;
-    for i := 0 to LANE_DEPTH - 1 do
-      if i < lane[k].count then
-        if lane[k].item[i].pass = PASS_SECOND & lane[k].item[i].origin = s & slot_port(desc[lane[k].item[i].tag].port) = p then
-          n := n + 1;
-        endif;
-      endif;
-    endfor;
-    for i := 0 to NEW_DEPTH - 1 do
-      if i < new_queue[k][p].count & SHARED_LANE then
-        if new_queue[k][p].item[i].pass = PASS_SECOND & new_queue[k][p].item[i].origin = s then
-          n := n + 1;
-        endif;
-      endif;
-    endfor;
-    for i := 0 to RESULT_DEPTH - 1 do
-      if i < results[k][RECIRC_RESULTS].count then
-        x := results[k][RECIRC_RESULTS].item[i];
-        if slot_port(desc[x.tag].port) = p then
-          if (x.kind != RESULT_VERDICT & k = s) | (x.kind = RESULT_VERDICT & x.origin = s) then
-            n := n + 1;
-          endif;
-        endif;
-      endif;
-    endfor;
-  endfor;
-  for i := 0 to RECIRC_DEPTH - 1 do
-    if i < recirc_count then
-      if recirc_queue[i].origin = s & slot_port(desc[recirc_queue[i].tag].port) = p then
+  endif;
+  for i := 0 to RESULT_DEPTH - 1 do
+    if i < results[s][RECIRC_RESULTS].count then
+      x := results[s][RECIRC_RESULTS].item[i];
+      if x.kind = RESULT_PARK & desc[x.tag].port = p then
         n := n + 1;
       endif;
     endif;
   endfor;
-  for q: port_t do
-    for i := 0 to VERDICT_DEPTH - 1 do
-      if i < verdicts[q].count & slot_port(q) = p then
-        if verdicts[q].item[i].use = USE_SLOT & verdicts[q].item[i].origin = s then
-          n := n + 1;
-        endif;
+  for i := 0 to VERDICT_DEPTH - 1 do
+    if i < verdicts[p].count then
+      if verdicts[p].item[i].use = USE_SLOT & verdicts[p].item[i].origin = s then
+        n := n + 1;
       endif;
-    endfor;
+    endif;
   endfor;
   return n;
 end;
@@ -951,6 +985,79 @@ invariant "slots held by one descriptor each"
     forall p: port_t do
       slot_holders(s, p) = (slot_taken[s][p] ? 1 : 0)
     endforall
+  endforall;
+
+-- a credit is out exactly while its grant or one hairpin holds it
+
+function is_second(r: request_t): boolean;
+begin
+  return r.pass = PASS_SECOND;
+end;
+
+function credit_holders(c: port_t): 0..16;
+var
+  n: 0..16;
+  r: request_t;
+  x: result_t;
+begin
+  n := 0;
+  for k: slice_t do
+    for p: port_t do
+      if granted[k][p] & pool(p) = c then
+        n := n + 1;
+      endif;
+      for i := 0 to NEW_DEPTH - 1 do
+        if i < new_queue[k][p].count then
+          if is_second(new_queue[k][p].item[i]) & pool(p) = c then
+            n := n + 1;
+          endif;
+        endif;
+      endfor;
+    endfor;
+    if busy[k] then
+      r := active[k];
+      if pool(desc[r.tag].port) = c & desc[r.tag].kind = HAIRPIN & r.pass != PASS_RETRY then
+        n := n + 1;
+      endif;
+    endif;
+    for i := 0 to LANE_DEPTH - 1 do
+      if i < lane[k].count then
+        if is_second(lane[k].item[i]) & pool(desc[lane[k].item[i].tag].port) = c then
+          n := n + 1;
+        endif;
+      endif;
+    endfor;
+    for i := 0 to RESULT_DEPTH - 1 do
+      if i < results[k][RECIRC_RESULTS].count then
+        x := results[k][RECIRC_RESULTS].item[i];
+        if x.kind != RESULT_PARK & pool(desc[x.tag].port) = c then
+          n := n + 1;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  for i := 0 to RECIRC_DEPTH - 1 do
+    if i < recirc_count then
+      if pool(desc[recirc_queue[i].tag].port) = c then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  for q: port_t do
+    for i := 0 to VERDICT_DEPTH - 1 do
+      if i < verdicts[q].count & pool(q) = c then
+        if verdicts[q].item[i].use = USE_CREDIT then
+          n := n + 1;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  return n;
+end;
+
+invariant "credits held by one grant or hairpin each"
+  forall c: port_t do
+    credits[c] + credit_holders(c) = (SHARED_CREDITS ? (c = 0 ? 2 * CREDITS : 0) : CREDITS)
   endforall;
 
 function retry_holders(p: port_t): 0..16;
