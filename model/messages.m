@@ -27,6 +27,9 @@ const
   -- true draws the hairpin credits of both ports from one pool of 2 * CREDITS
   SHARED_CREDITS: false;
 
+  -- true parks both ports in one pending table of 2 * PENDING entries
+  SHARED_TABLE: false;
+
   -- true starts a second pass only with room in its port's result queue, and its verdict leaves
   -- as a slice verdict
   SECOND_PASS_WAITS: false;
@@ -248,6 +251,23 @@ end;
 function retry_may_go(e: entry_t): boolean;
 begin
   return !retry_in_flight() & !retry_taken[desc[pending[e].tag].port];
+end;
+
+-- entries that hold parks of a port
+
+function parked_count(p: port_t): 0..2*PENDING;
+var
+  n: 0..2*PENDING;
+begin
+  n := 0;
+  for e: entry_t do
+    if pending[e].state != FREE then
+      if desc[pending[e].tag].port = p then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
 end;
 
 -- the recirculation unit takes every result at once, only the former park waited
@@ -694,7 +714,7 @@ ruleset s: slice_t do
       p := desc[r.tag].port;
       free := false;
       for i: entry_t do
-        if !free & pending[i].state = FREE & entry_port(i) = p then
+        if !free & pending[i].state = FREE & (SHARED_TABLE | entry_port(i) = p) then
           free := true;
           e := i;
         endif;
@@ -710,6 +730,9 @@ ruleset s: slice_t do
         desc[r.tag].parked := true;
         push_verdict(r.tag, HELD, USE_SLOT, s);
       else
+        if !stopped[p] & parked_count(p) < PENDING then
+          error "park dropped while its port has a free entry";
+        endif;
         push_verdict(r.tag, DROP, USE_SLOT, s);
       endif;
     case RESULT_VERDICT:
