@@ -30,6 +30,9 @@ const
   -- true parks both ports in one pending table of 2 * PENDING entries
   SHARED_TABLE: false;
 
+  -- true passes the turn between lane and new descriptors on every load, not only on contention
+  TURN_ON_EVERY_LOAD: false;
+
   -- true starts a second pass only with room in its port's result queue, and its verdict leaves
   -- as a slice verdict
   SECOND_PASS_WAITS: false;
@@ -598,7 +601,7 @@ ruleset s: slice_t; p: port_t do
     & !(new_ready(s, 1 - p) & port_turn[s] != p)
   ==>
   begin
-    if lane_ready(s) then
+    if lane_ready(s) | TURN_ON_EVERY_LOAD then
       lane_turn[s] := true;
     endif;
     pass_ready(s, p, true);
@@ -614,7 +617,7 @@ ruleset s: slice_t do
     lane_ready(s) & !(any_new_ready(s) & !lane_turn[s])
   ==>
   begin
-    if any_new_ready(s) then
+    if any_new_ready(s) | TURN_ON_EVERY_LOAD then
       lane_turn[s] := false;
     endif;
     pass_ready(s, 0, false);
