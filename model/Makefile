@@ -30,7 +30,11 @@ FIXES_OFF := \
   messages:SHARED_LANE=true:r1_shared_lane \
   messages:RETRY_BEFORE_HELD=true:r6_retry_before_held \
   messages:EXPIRE_IN_FLIGHT=true:r6_expire_in_flight \
-  messages:ONE_CYCLE_GRANT=true:one_cycle_grant \
+  messages:SHARED_CREDITS=true:shared_credits \
+  messages:SHARED_TABLE=true:shared_table \
+  messages:TURN_ON_EVERY_LOAD=true:turn_on_every_load \
+  messages:SECOND_PASS_WAITS=true:second_pass_waits \
+  messages:PARK_WAITS=true:park_waits \
   pipeline:NO_KEY_FORWARD=true:r2_no_key_forward \
   pipeline:NO_HELD_WRITE=true:r3_no_held_write \
   pipeline:NO_STATE_FORWARD=true:no_state_forward \
@@ -47,8 +51,7 @@ counterexamples: | $(BUILD)
 	  timeout $(TIME_LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "$$name: no counterexample"; exit 1; fi; \
 	  if [ $$status -eq 124 ]; then echo "$$name: time limit"; exit 1; fi; \
-	  message=$$(grep -m 1 'violated' $(BUILD)/$$name.log); \
-	  [ -n "$$message" ] || message=$$(grep -A 2 'error trace for' $(BUILD)/$$name.log | sed -n 3p); \
+	  message=$$(awk '/error trace for/ { found = 1; next } found && NF { sub(/^[ \t]+/, ""); print; exit }' $(BUILD)/$$name.log); \
 	  echo "$$name: $$message"; \
 	done
 
