@@ -367,8 +367,10 @@ named as the testbench prints them, within the runs chosen with
        recirculation result entry could be passed by the lane without bound
        while the other port loaded plain descriptors.
      - moderate
-     - The turn passes only when the other side could have started.
-     - none yet
+     - The turn passes only when the other side could have started, and each
+       slice keeps one recirculation result entry for new descriptors and
+       one for second passes, so the two never compete for an entry.
+     - message model (``TURN_ON_EVERY_LOAD``)
    * - Q1
      - Split into 32-bit groups, the top's registers had 1,289 gate copies,
        each a clock of its own in the simulator. The bench's runs then took

@@ -167,7 +167,8 @@ Units
      - per slice a two-entry new-descriptor queue for each port with a bypass
        into the request register, a two-entry recirculation lane, the request
        register, result queues of four entries for each verdict port and two
-       entries for the recirculation unit, and a pending slot for each port;
+       entries for the recirculation unit (one for new descriptors, one for
+       second passes), and a pending slot for each port;
        the hairpin credits of each port, a verdict arbiter per port, and
        register stages for the shared signals near each slice column
    * - ``nat_recirc``
@@ -508,10 +509,11 @@ Credits and queues
 The crossbar reserves space for every result that a request may give before
 it raises ``req_valid``, so a slice result is never refused and the slice has
 no ``res_ready``. A new descriptor reserves an entry in its slice's result
-queue for its port. A new hairpinned descriptor and a new IPv4-side opening SYN
-also reserve one of the slice's two recirculation result entries, and so does
-every second pass, whose verdict goes through that entry to the recirculation
-unit. A retry reserves nothing, because only one retry is in flight and its
+queue for its port. Each slice has two recirculation result entries, one for
+new descriptors and one for second passes. A new hairpinned descriptor and a
+new IPv4-side opening SYN reserve the first, and every second pass reserves the
+second, since its verdict goes through it to the recirculation unit. Neither
+kind waits for an entry that the other takes. A retry reserves nothing, because only one retry is in flight and its
 result goes to the recirculation unit ahead of the queued results. The
 reservation that the result did not use is released when the result leaves the
 slice.
@@ -563,8 +565,8 @@ results. No resource shared by the two ports waits for a verdict port:
 The loop cannot deadlock or starve with both ports ready, for these reasons:
 
 * A retry waits only for the request register, which the alternation gives it.
-* A second pass waits only for a recirculation result entry, and every
-  result in those entries is taken in bounded time.
+* A second pass waits only for its slice's second-pass result entry, and
+  every result in those entries is taken in bounded time.
 * A credit or slot is held by one descriptor until its verdict leaves, and
   verdict queues drain whenever their ports take transfers.
 * A park and a retry result end in the pending table or in a verdict, and the

@@ -233,15 +233,17 @@ module nat_crossbar
 
     // space reserved in the result queues
     logic [PORT_COUNT_BITS-1:0]   port_reserved [2];
-    logic [RESULT_COUNT_BITS-1:0] recirc_reserved;
     logic [1:0]                   port_room;
-    logic                         recirc_room;
+    logic                         new_entry_room;
+    logic                         second_entry_room;
     logic [1:0]                   port_full;
-    logic                         recirc_full;
+    logic                         new_entry_busy;
+    logic                         second_entry_busy;
 
     // registered full flags
     assign port_room = ~port_full;
-    assign recirc_room = !recirc_full;
+    assign new_entry_room = !new_entry_busy;
+    assign second_entry_room = !second_entry_busy;
 
     // new-descriptor queues, one per port, so that a stopped verdict port holds back only its own
     logic [1:0]                new_push;
@@ -324,7 +326,7 @@ module nat_crossbar
                                   : arriving;
 
       assign new_valid[port] = new_queued[port] || new_here[port];
-      assign new_ready[port] = port_room[port] && (!new_needs_recirc[port] || recirc_room);
+      assign new_ready[port] = port_room[port] && (!new_needs_recirc[port] || new_entry_room);
       assign new_go_lane[port] = new_here[port] && (new_bypass[port] || room);
       assign new_push[port] = new_here[port] && !new_bypass[port] && room;
 
@@ -365,9 +367,9 @@ module nat_crossbar
       .count     (lane_count)
     );
 
-    // a second pass sends its verdict through the recirculation unit, so it needs only the result entry
+    // a second pass sends its verdict through the recirculation unit, so it needs only its result entry
     assign lane_req_head = slice_req_t'(lane_head);
-    assign lane_start = lane_count != '0 && (lane_req_head.pass == PASS_RETRY || recirc_room);
+    assign lane_start = lane_count != '0 && (lane_req_head.pass == PASS_RETRY || second_entry_room);
 
     // the ports take turns, and so do the lane and the new descriptors; a turn passes only when the
     // other side could have started, so loads that need no result entry never put a hairpin behind the lane
@@ -652,19 +654,28 @@ module nat_crossbar
     assign recirc_source_data[k] = (recirc_held && !column_retry[k]) ? recirc_head : column_res;
     assign recirc_source_valid[k] = recirc_count != '0 || column_to_recirc;
 
+    // One result entry is kept for new descriptors and one for second passes, so a
+    // hairpin or IPv4 opening SYN never waits for an entry that second passes take.
+    // A second pass's result is its verdict; every other result here comes from a new descriptor.
+    logic taken_second;
+
+    assign taken_second = recirc_taken[k] && recirc_source_data[k].kind == RESULT_VERDICT;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        recirc_reserved <= '0;
-        recirc_full <= 1'b0;
+        new_entry_busy <= 1'b0;
+        second_entry_busy <= 1'b0;
       end else begin
-        recirc_reserved <= recirc_reserved
-                         + RESULT_COUNT_BITS'((load_new || load_lane) && load_needs_recirc)
-                         - RESULT_COUNT_BITS'(recirc_taken[k])
-                         - RESULT_COUNT_BITS'(release_recirc);
-        recirc_full <= !recirc_taken[k] && !release_recirc
-                    && ((load_new || load_lane) && load_needs_recirc
-                        ? recirc_reserved == RESULT_COUNT_BITS'(RESULT_DEPTH - 1)
-                        : recirc_reserved == RESULT_COUNT_BITS'(RESULT_DEPTH));
+        if (load_new && load_needs_recirc) begin
+          new_entry_busy <= 1'b1;
+        end else if (release_recirc || (recirc_taken[k] && !taken_second)) begin
+          new_entry_busy <= 1'b0;
+        end
+        if (load_second) begin
+          second_entry_busy <= 1'b1;
+        end else if (taken_second) begin
+          second_entry_busy <= 1'b0;
+        end
       end
     end
   end
