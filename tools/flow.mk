@@ -4,6 +4,7 @@ STAMP_DIR := $(BUILD_DIR)/stamps
 
 SYNTH := gatesyn
 PNR := laypnr -threads $(THREADS) -no_splash -exit
+SIGNOFF_STA := openroad -threads $(THREADS) -no_init -no_splash -exit
 
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -197,16 +198,18 @@ $(eval $(call extraction_rule,nat_slice))
 $(eval $(call extraction_rule,nat_top))
 
 # hand-off constraints of each mode as plain SDC, one corner a session like
-# the timing views: $(1) level, $(2) corner, $(3) its libraries. The targets
+# the timing views: $(1) level, $(2) corner, $(3) its libraries. They are
+# written in the timer that sign-off runs, not the router, because the sign-off
+# helper picks its clock reference pins there by another method. The targets
 # are named, not matched by a bare pattern, because a constraint stamp that
 # only a pattern reaches counts as intermediate, and make then rebuilt the
 # second and third corner of a mode on every run.
 define handoff_rules
-$(foreach mode,func shift,$(BUILD_DIR)/$(1)/handoff_$(mode)_$(2).sdc): $(BUILD_DIR)/$(1)/handoff_%_$(2).sdc: $$(call stamps,scripts/handoff_sdc.tcl constraints/$(1)_%.sdc $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/extracted.spef $(VIEW_LIBS_$(1)_$(3)))
+$(foreach mode,func shift,$(BUILD_DIR)/$(1)/handoff_$(mode)_$(2).sdc): $(BUILD_DIR)/$(1)/handoff_%_$(2).sdc: $$(call stamps,scripts/handoff_sdc.tcl constraints/$(1)_%.sdc $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/$(1)/extracted.spef $(LEFS_$(1)) $(VIEW_LIBS_$(1)_$(3)))
 	@echo "$$@"
-	@DESIGN_DB=$(BUILD_DIR)/$(1)/final.odb SPEF_FILE=$(BUILD_DIR)/$(1)/extracted.spef \
+	@DESIGN_DEF=$(BUILD_DIR)/$(1)/final.def SPEF_FILE=$(BUILD_DIR)/$(1)/extracted.spef LEF_FILES="$(TECH_LEF) $(SC_LEF) $(LEFS_$(1))" \
 	  SDC_IN=constraints/$(1)_$$*.sdc SDC_OUT=$$@ CORNER=$(3) LIB_FILES="$$(call corner_libs,$(3)) $(VIEW_LIBS_$(1)_$(3))" \
-	  $(PNR) scripts/handoff_sdc.tcl > $(BUILD_DIR)/$(1)/handoff_$$*_$(2).log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/handoff_$$*_$(2).log; false)
+	  $(SIGNOFF_STA) scripts/handoff_sdc.tcl > $(BUILD_DIR)/$(1)/handoff_$$*_$(2).log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/handoff_$$*_$(2).log; false)
 endef
 
 $(eval $(call handoff_rules,nat_slice,ss,SS))
