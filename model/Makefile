@@ -32,7 +32,7 @@ FIXES_OFF := \
   messages:EXPIRE_IN_FLIGHT=true:r6_expire_in_flight \
   messages:SHARED_CREDITS=true:shared_credits \
   messages:SHARED_TABLE=true:shared_table \
-  messages:TURN_ON_EVERY_LOAD=true:turn_on_every_load \
+  messages:SHARED_ENTRY=true:shared_entry \
   messages:SECOND_PASS_WAITS=true:second_pass_waits \
   messages:PARK_WAITS=true:park_waits \
   pipeline:NO_KEY_FORWARD=true:r2_no_key_forward \

@@ -5,7 +5,6 @@ const
   NEW_DEPTH: 1;
   LANE_DEPTH: 1;
   RESULT_DEPTH: 1;
-  RECIRC_RESULTS: 2;
 
   -- one credit for each port lets two slices ask for it at once and run the pool dry
   CREDITS: 1;
@@ -30,32 +29,38 @@ const
   -- true parks both ports in one pending table of 2 * PENDING entries
   SHARED_TABLE: false;
 
-  -- true passes the turn between lane and new descriptors on every load, not only on contention
-  TURN_ON_EVERY_LOAD: false;
+  -- true gives each slice one recirculation result entry for new descriptors and second passes
+  -- alike, and passes the turn between lane and new descriptors on every load, not only on
+  -- contention
+  SHARED_ENTRY: false;
 
   -- true starts a second pass only with room in its port's result queue, and its verdict leaves
   -- as a slice verdict
   SECOND_PASS_WAITS: false;
 
-  -- true keeps a park in the recirculation result entry until its port's verdict queue is empty,
-  -- as with the former one-entry queue
+  -- true keeps a park at the head of its slice's recirculation results until its port's verdict
+  -- queue is empty
   PARK_WAITS: false;
 
   -- Murphi checks no fairness, so starvation is bounded instead. The ports take turns on every
-  -- load, and lane and new descriptors only when both could start, so a new descriptor that can
-  -- start is passed by at most two lane starts and one start of the other port. The third start
-  -- needs a fourth descriptor, so three descriptors give two.
+  -- load, and lane and new descriptors only when both could start. A new descriptor that can start
+  -- is passed at most by a lane start holding the turn, by one start of the other port, which
+  -- then gives it the port turn, and by a second lane start holding the turn that start passed.
+  -- Second passes never take the entry of a new descriptor, so it cannot be held off in between.
+  -- The first lane start needs a turn won by a fourth descriptor, so three descriptors give two.
   PASSED_LIMIT: 2;
 
 type
   slice_t: 0..SLICES-1;
   port_t: 0..1;
-  queue_t: 0..RECIRC_RESULTS;
+  recirc_entry_t: enum { FOR_NEW, FOR_SECOND };
   source_t: 0..SLICES;
   tag_t: 0..PORT0_DESCRIPTORS+PORT1_DESCRIPTORS-1;
   entry_t: 0..2*PENDING-1;
   credit_t: 0..2*CREDITS;
-  kind_t: enum { PLAIN, HAIRPIN, V4_SYN };
+  -- plain last, so that of two counterexamples of one length the one that shows a descriptor
+  -- needing a recirculation entry is found
+  kind_t: enum { V4_SYN, HAIRPIN, PLAIN };
   pass_t: enum { PASS_NEW, PASS_SECOND, PASS_RETRY };
   action_t: enum { FORWARD, DROP, REJECT, HELD };
   result_kind_t: enum { RESULT_VERDICT, RESULT_SECOND, RESULT_PARK };
@@ -109,6 +114,12 @@ type
     item: array[0..RESULT_DEPTH-1] of result_t;
   end;
 
+  -- one result queue in arrival order, its space held by the two entries
+  recirc_results_t: record
+    count: 0..2;
+    item: array[0..1] of result_t;
+  end;
+
   recirc_item_t: record
     tag: tag_t;
     target: slice_t;
@@ -139,7 +150,9 @@ var
   passed: array[slice_t] of array[port_t] of 0..PASSED_LIMIT;
   busy: array[slice_t] of boolean;
   active: array[slice_t] of request_t;
-  results: array[slice_t] of array[queue_t] of result_queue_t;
+  results: array[slice_t] of array[port_t] of result_queue_t;
+  recirc_results: array[slice_t] of recirc_results_t;
+  entry_busy: array[slice_t] of array[recirc_entry_t] of boolean;
   recirc_count: 0..RECIRC_DEPTH;
   recirc_queue: array[0..RECIRC_DEPTH-1] of recirc_item_t;
   pending: array[entry_t] of entry_rec_t;
@@ -193,9 +206,14 @@ begin
   endswitch;
 end;
 
+function entry_for(r: request_t): recirc_entry_t;
+begin
+  return (r.pass = PASS_NEW | SHARED_ENTRY) ? FOR_NEW : FOR_SECOND;
+end;
+
 function can_start(s: slice_t; r: request_t): boolean;
 var
-  q: queue_t;
+  q: port_t;
 begin
   if busy[s] then
     return false;
@@ -204,7 +222,7 @@ begin
   if needs_port(r) & results[s][q].count + results[s][q].reserved = RESULT_DEPTH then
     return false;
   endif;
-  if needs_recirc(r) & results[s][RECIRC_RESULTS].count + results[s][RECIRC_RESULTS].reserved = RESULT_DEPTH then
+  if needs_recirc(r) & entry_busy[s][entry_for(r)] then
     return false;
   endif;
   if !may_recirc(r) then
@@ -278,10 +296,10 @@ function recirc_takes(s: slice_t): boolean;
 var
   r: result_t;
 begin
-  if results[s][RECIRC_RESULTS].count = 0 then
+  if recirc_results[s].count = 0 then
     return false;
   endif;
-  r := results[s][RECIRC_RESULTS].item[0];
+  r := recirc_results[s].item[0];
   return !(PARK_WAITS & r.kind = RESULT_PARK & verdicts[desc[r.tag].port].count > 0);
 end;
 
@@ -323,7 +341,7 @@ begin
   undefine lane[s].item[lane[s].count];
 end;
 
-procedure pop_result(s: slice_t; q: queue_t);
+procedure pop_result(s: slice_t; q: port_t);
 begin
   for i := 0 to RESULT_DEPTH - 1 do
     if i + 1 < RESULT_DEPTH then
@@ -332,6 +350,13 @@ begin
   endfor;
   results[s][q].count := results[s][q].count - 1;
   undefine results[s][q].item[results[s][q].count];
+end;
+
+procedure pop_recirc_result(s: slice_t);
+begin
+  recirc_results[s].item[0] := recirc_results[s].item[1];
+  recirc_results[s].count := recirc_results[s].count - 1;
+  undefine recirc_results[s].item[recirc_results[s].count];
 end;
 
 procedure pop_recirc();
@@ -402,7 +427,7 @@ begin
     results[s][p].reserved := results[s][p].reserved + 1;
   endif;
   if needs_recirc(r) then
-    results[s][RECIRC_RESULTS].reserved := results[s][RECIRC_RESULTS].reserved + 1;
+    entry_busy[s][entry_for(r)] := true;
   endif;
   if may_recirc(r) then
     if desc[r.tag].kind = HAIRPIN then
@@ -424,14 +449,21 @@ begin
   for p: port_t do
     if !(skipping & p = skip) & new_ready(s, p) then
       if passed[s][p] = PASSED_LIMIT then
-        error "new descriptor starved";
+        switch desc[new_queue[s][p].item[0].tag].kind
+        case HAIRPIN:
+          error "hairpin starved";
+        case V4_SYN:
+          error "IPv4 opening SYN starved";
+        else
+          error "plain descriptor starved";
+        endswitch;
       endif;
       passed[s][p] := passed[s][p] + 1;
     endif;
   endfor;
 end;
 
-procedure put_result(s: slice_t; q: queue_t; k: result_kind_t; a: action_t);
+procedure put_result(s: slice_t; q: port_t; k: result_kind_t; a: action_t);
 var
   r: request_t;
   n: 0..RESULT_DEPTH;
@@ -448,9 +480,30 @@ begin
   results[s][q].count := n + 1;
 end;
 
-procedure release(s: slice_t; q: queue_t);
+procedure put_recirc_result(s: slice_t; k: result_kind_t; a: action_t);
+var
+  r: request_t;
+  n: 0..2;
+begin
+  r := active[s];
+  n := recirc_results[s].count;
+  if !entry_busy[s][entry_for(r)] then
+    error "recirculation result without its entry";
+  endif;
+  recirc_results[s].item[n].kind := k;
+  recirc_results[s].item[n].tag := r.tag;
+  recirc_results[s].item[n].action := a;
+  recirc_results[s].count := n + 1;
+end;
+
+procedure release(s: slice_t; q: port_t);
 begin
   results[s][q].reserved := results[s][q].reserved - 1;
+end;
+
+procedure release_entry(s: slice_t);
+begin
+  entry_busy[s][FOR_NEW] := false;
 end;
 
 procedure free_entry(e: entry_t);
@@ -519,10 +572,15 @@ begin
     port_turn[s] := 0;
     busy[s] := false;
     undefine active[s];
-    for q: queue_t do
+    for q: port_t do
       results[s][q].count := 0;
       results[s][q].reserved := 0;
       undefine results[s][q].item;
+    endfor;
+    recirc_results[s].count := 0;
+    undefine recirc_results[s].item;
+    for k: recirc_entry_t do
+      entry_busy[s][k] := false;
     endfor;
   endfor;
   recirc_count := 0;
@@ -601,7 +659,7 @@ ruleset s: slice_t; p: port_t do
     & !(new_ready(s, 1 - p) & port_turn[s] != p)
   ==>
   begin
-    if lane_ready(s) | TURN_ON_EVERY_LOAD then
+    if lane_ready(s) | SHARED_ENTRY then
       lane_turn[s] := true;
     endif;
     pass_ready(s, p, true);
@@ -617,7 +675,7 @@ ruleset s: slice_t do
     lane_ready(s) & !(any_new_ready(s) & !lane_turn[s])
   ==>
   begin
-    if any_new_ready(s) | TURN_ON_EVERY_LOAD then
+    if any_new_ready(s) | SHARED_ENTRY then
       lane_turn[s] := false;
     endif;
     pass_ready(s, 0, false);
@@ -647,20 +705,20 @@ ruleset s: slice_t; hit: boolean do
         put_result(s, q, RESULT_VERDICT, FORWARD);
       case HAIRPIN:
         if hit then
-          put_result(s, RECIRC_RESULTS, RESULT_SECOND, FORWARD);
+          put_recirc_result(s, RESULT_SECOND, FORWARD);
           release(s, q);
         else
           put_result(s, q, RESULT_VERDICT, DROP);
-          release(s, RECIRC_RESULTS);
+          release_entry(s);
           return_credit(q);
         endif;
       case V4_SYN:
         if hit then
           put_result(s, q, RESULT_VERDICT, FORWARD);
-          release(s, RECIRC_RESULTS);
+          release_entry(s);
           return_slot(s, q);
         else
-          put_result(s, RECIRC_RESULTS, RESULT_PARK, HELD);
+          put_recirc_result(s, RESULT_PARK, HELD);
           release(s, q);
         endif;
       endswitch;
@@ -669,7 +727,7 @@ ruleset s: slice_t; hit: boolean do
         put_result(s, q, RESULT_VERDICT, FORWARD);
         return_credit(q);
       else
-        put_result(s, RECIRC_RESULTS, RESULT_VERDICT, FORWARD);
+        put_recirc_result(s, RESULT_VERDICT, FORWARD);
       endif;
     case PASS_RETRY:
       if RETRY_BEFORE_HELD & hit then
@@ -704,7 +762,7 @@ ruleset s: slice_t do
     e: entry_t;
     p: port_t;
   begin
-    r := results[s][RECIRC_RESULTS].item[0];
+    r := recirc_results[s].item[0];
     switch r.kind
     case RESULT_SECOND:
       if recirc_count = RECIRC_DEPTH then
@@ -741,7 +799,12 @@ ruleset s: slice_t do
     case RESULT_VERDICT:
       push_verdict(r.tag, r.action, USE_CREDIT, 0);
     endswitch;
-    pop_result(s, RECIRC_RESULTS);
+    pop_recirc_result(s);
+    if r.kind = RESULT_VERDICT & !SHARED_ENTRY then
+      entry_busy[s][FOR_SECOND] := false;
+    else
+      entry_busy[s][FOR_NEW] := false;
+    endif;
   end;
 end;
 
@@ -932,7 +995,7 @@ begin
         n := n + 1;
       endif;
     endif;
-    for q: queue_t do
+    for q: port_t do
       for i := 0 to RESULT_DEPTH - 1 do
         if i < results[s][q].count then
           if results[s][q].item[i].tag = t then
@@ -940,6 +1003,13 @@ begin
           endif;
         endif;
       endfor;
+    endfor;
+    for i := 0 to 1 do
+      if i < recirc_results[s].count then
+        if recirc_results[s].item[i].tag = t then
+          n := n + 1;
+        endif;
+      endif;
     endfor;
   endfor;
   for i := 0 to RECIRC_DEPTH - 1 do
@@ -988,9 +1058,9 @@ begin
       n := n + 1;
     endif;
   endif;
-  for i := 0 to RESULT_DEPTH - 1 do
-    if i < results[s][RECIRC_RESULTS].count then
-      x := results[s][RECIRC_RESULTS].item[i];
+  for i := 0 to 1 do
+    if i < recirc_results[s].count then
+      x := recirc_results[s].item[i];
       if x.kind = RESULT_PARK & desc[x.tag].port = p then
         n := n + 1;
       endif;
@@ -1053,9 +1123,9 @@ begin
         endif;
       endif;
     endfor;
-    for i := 0 to RESULT_DEPTH - 1 do
-      if i < results[k][RECIRC_RESULTS].count then
-        x := results[k][RECIRC_RESULTS].item[i];
+    for i := 0 to 1 do
+      if i < recirc_results[k].count then
+        x := recirc_results[k].item[i];
         if x.kind != RESULT_PARK & pool(desc[x.tag].port) = c then
           n := n + 1;
         endif;
@@ -1115,8 +1185,34 @@ invariant "retry entry held by one retry"
 
 invariant "reservations within the queue"
   forall s: slice_t do
-    forall q: queue_t do
+    forall q: port_t do
       results[s][q].count + results[s][q].reserved <= RESULT_DEPTH
+    endforall
+  endforall;
+
+-- each recirculation result stands in an entry of its own kind
+
+function entry_results(s: slice_t; k: recirc_entry_t): 0..2;
+var
+  n: 0..2;
+  x: result_t;
+begin
+  n := 0;
+  for i := 0 to 1 do
+    if i < recirc_results[s].count then
+      x := recirc_results[s].item[i];
+      if (x.kind = RESULT_VERDICT & !SHARED_ENTRY ? FOR_SECOND : FOR_NEW) = k then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+invariant "recirculation results within their entries"
+  forall s: slice_t do
+    forall k: recirc_entry_t do
+      entry_results(s, k) <= (entry_busy[s][k] ? 1 : 0)
     endforall
   endforall;
 
