@@ -901,40 +901,89 @@ Message model
 ~~~~~~~~~~~~~
 
 ``model/messages.m`` holds the message protocol among ingress and crossbar, two
-slices, the recirculation unit and the pending table. Each slice has one
-credit, one-entry new-descriptor queues and lanes, one-entry result queues, and
-the slice finishes one request at a time. The recirculation queue has two
-entries, the pending table two, and the recirculation unit's verdict queue one
-entry per port. Three descriptors are accepted (two on port 0, one on port 1),
-each a plain packet, a hairpin or an IPv4 SYN, to either slice and with either
-target slice for a second pass. A hairpin at the head of its new-descriptor
-queue takes its slice's credit as soon as the credit is free and keeps it until
-it starts. A retry is sent only while no other retry is in flight and the
-verdict queue of its port is empty. It keeps that queue's entry until its
-result returns, and the result goes to the recirculation unit in the step in
-which the slice makes it. The slice chooses each outcome that the rules allow
-(forward or drop of an outbound pass, hit or park of a SYN, hit or miss of a
-retry), time may pass a pending entry's timeout at any point, and a verdict
-port may stay not ready for any time. A result that a state does not expect
-stops the model with an error. The model checks the following.
+slices, the recirculation unit and the pending table. Three descriptors are
+accepted (two on port 0, one on port 1), each a plain packet, a hairpin or an
+IPv4 opening SYN, to either slice and with either target slice for a second
+pass. The slice finishes one request at a time and chooses each outcome that
+the rules allow (forward or drop of an outbound pass, hit or park of a SYN,
+hit or miss of a retry). A pending entry may pass its timeout at any point,
+and either verdict port may stop for good at any point while the other still
+takes verdicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Model
+     - Design
+   * - new-descriptor queue per slice and port
+     - 1
+     - 2
+   * - recirculation lane per slice
+     - 1
+     - 2
+   * - result queue per slice and port
+     - 1
+     - 4
+   * - recirculation result entries per slice
+     - 1 for new descriptors, 1 for second passes
+     - same
+   * - hairpin credits per port
+     - 1
+     - 8
+   * - pending slot per slice and port
+     - 1
+     - 1
+   * - pending entries per port
+     - 1
+     - 8
+   * - second-pass queue
+     - 2 (one per credit)
+     - 16
+   * - verdict queue of the recirculation unit per port
+     - 4 (``SLICES + CREDITS + 1``)
+     - ``SLICES + 9``
+
+The crossbar's rules are modelled as built. A hairpin at the head of its
+new-descriptor queue asks for a credit of its port, the slices of a port are
+granted in rotating order, and the grant stays with the slice until the
+hairpin starts. An IPv4 opening SYN takes its slice's pending slot for its
+port. A hairpin or SYN reserves the slice's new-descriptor recirculation
+entry, and a second pass the second-pass entry. Both kinds of result leave
+the slice in one queue in arrival order. The ports take turns on every load,
+and the lane and the new descriptors only when both could start. A retry is
+sent only while no retry is in flight and its port's retry entry is free.
+
+The model checks the following.
 
 * Ownership. Each accepted descriptor is in exactly one place (queue, lane,
   slice, result queue, recirculation queue, pending entry without a retry in
   flight, its retry, or its final verdict).
+* Holders. Each taken credit, pending slot, retry entry and recirculation
+  result entry is held by exactly one descriptor, no queue overflows and no
+  reservation exceeds its queue.
 * Data. A verdict leaves on its descriptor's port, a forward of a hairpin
-  comes from its second pass, a reject is given only to a parked SYN, and the
-  final verdict of a retry always finds its entry in the verdict queue.
+  comes from its second pass, and a reject is given only to a parked SYN.
 * Order. A parked SYN's held verdict leaves before its final verdict, and it
   gets exactly one final verdict.
-* Credits are conserved and reservations never exceed a queue.
-* Deadlock. No reachable state is stuck, and from every reachable state a
-  state in which every descriptor has its final verdict can still be reached.
-* Starvation. A hairpin that has its credit and room in both its result
-  queues is passed by at most one start from the recirculation lane
-  (``PASSED_LIMIT``). Murphi checks no fairness, so this bound stands in for
-  a check that every waiting hairpin starts.
+* Held port. A park is dropped only while its port's own pending entries are
+  in use or that port has stopped. From every reachable state, every
+  descriptor of a port still taking verdicts can still get its final verdict,
+  also when the other port has stopped (liveness), and no reachable state is
+  stuck.
+* Starvation. A new descriptor that could start is passed by at most
+  ``PASSED_LIMIT`` starts of the lane or the other port before it starts.
+  Murphi checks no fairness, so this bound stands in for a check that every
+  waiting descriptor starts.
 
-The passing run explores 337,053 states in 21 s.
+The bound of the design is three starts: a lane start holding the turn, one
+start of the other port, which then leaves the port turn to the waiting
+descriptor, and a second lane start with the turn that start passed on.
+Second passes never take a new descriptor's entry, so nothing holds it off in
+between. The first lane start needs a turn won by a fourth descriptor, so the
+model's limit is 2. A limit of 1 fails (a plain descriptor, and with the plain
+ones left out an IPv4 opening SYN, is passed twice). The passing run explores
+1,665,735 states in 219 s.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -943,124 +992,161 @@ Pipeline model
 two ways, with the alternation of read and write cycles, the held last write,
 the key and state forwarding from the operation one slot ahead, the expiry
 correction, sweep slots and inserts. Three sessions belong to set 0 and one to
-set 1, and each way may start out holding a session. Three descriptors (an
-opening SYN, an in-window packet or an out-of-window packet of any session)
-and one sweep of either set are started in any slots with any gaps, and
-``time_now`` advances by up to two ticks at any cycle, with a timeout of one
-tick. A sequential reference table, updated in start order, gives the expected
+set 1, and the banks may start out holding sessions 0 and 1 in set 0 and the
+set 1 session. Three descriptors (an opening SYN, an in-window packet or an
+out-of-window packet of any session) and one sweep of either set are started
+in any slots with any gaps. An in-window hit sets the lifetime only when its
+event names one, and only session 0's hits may leave it. ``time_now``
+advances at any cycle, by two ticks in all, with a timeout of one tick. A
+sequential reference table, updated in start order, gives the expected
 result. The model checks that each operation's stage 3 view holds exactly the
 sessions that the reference holds live in that set, that a hit reads the
 reference's data and time, that the outcome (hit, window drop, insert, full
 set, miss) matches, that a session never matches or is written in two ways,
 and that an insert never overwrites a live session. The passing run explores
-8,750,817 states in about 150 s.
+11,562,398 states in 225 s.
 
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
 
-Undoing each fix gives a counterexample, which becomes a test of the
-testbench.
+Undoing each fix gives a counterexample. The second column is the message of
+the failed check.
 
 .. list-table::
    :header-rows: 1
 
-   * - Fix undone
+   * - Switch (fix undone)
+     - Failed check
      - Counterexample
      - Test
-   * - separate recirculation lane (R1)
-     - A hairpin on slice 1 whose second pass returns to slice 1 holds the
-       slice's only credit. A second hairpin for slice 1 waits for that credit
-       at the head of the new-descriptor queue, and the second pass waits for
-       room in the same queue.
-     - ``R1_second_pass_behind_new_descriptor``
-   * - retries after the held verdict (R6)
-     - An IPv4 SYN parks, and its retry starts while the held verdict waits
-       for port 0. The retry hits, and the final verdict leaves first.
+   * - ``SHARED_LANE`` (separate recirculation lane, R1)
+     - deadlock
+     - Port 0's first hairpin holds the port's credit, and its second pass
+       waits for room in port 0's new-descriptor queue of slice 0, where the
+       second hairpin waits for that credit.
+     - ``R1_all_hairpin_traffic``, ``R1_second_pass_behind_new_descriptor``
+   * - ``RETRY_BEFORE_HELD`` (retries after the held verdict, R6)
+     - final verdict ahead of the held verdict
+     - An IPv4 SYN parks, its retry starts before the held verdict leaves and
+       hits, and the hit leaves first as a slice verdict.
      - ``R6_final_before_held``
-   * - no expiry with a retry in flight (R6)
+   * - ``EXPIRE_IN_FLIGHT`` (no expiry with a retry in flight, R6)
+     - one owner per descriptor
      - A parked SYN times out and expires while its retry is in flight, so it
        has a reject verdict and a retry at once.
      - ``R6_retry_in_flight_at_expiry``
-   * - credit kept until the hairpin starts, retries outside the result
-       queues
-     - An IPv4 SYN parks in slice 0, and a hairpin waits behind it for slice
-       0 while the slice's credit is free. Each missed retry frees the
-       recirculation result entry, and the next retry takes it from the lane
-       before the hairpin is granted its credit, so the hairpin is passed a
-       second time.
-     - ``retry_behind_second_pass``
-   * - key forwarding from the slot ahead (R2)
+   * - ``SHARED_CREDITS`` (credits per port, I13)
+     - deadlock
+     - Port 0's two hairpins hold both credits of the shared pool behind
+       port 0's stopped verdict port, and port 1's hairpin never gets one.
+     - ``verdict1_held_hairpins_flow``
+   * - ``SHARED_TABLE`` (pending entries per port, V1)
+     - park dropped while its port has a free entry
+     - Port 0's SYNs park in both entries of the shared table, and port 1's
+       SYN that misses next is dropped.
+     - ``ninth_park_of_a_stopped_port``
+   * - ``SHARED_ENTRY`` (entries split by kind and turn on contention, V2)
+     - IPv4 opening SYN starved
+     - A port 0 SYN parks in slice 0. Port 0's next SYN, free to start, is
+       passed by the first SYN's retry, by port 1's SYN and by the next retry.
+     - none
+   * - ``SECOND_PASS_WAITS`` (second pass needs only its result entry, I13)
+     - deadlock
+     - Port 0's IPv4 SYN fills port 0's result queue of slice 0, and port 0
+       stops. Port 0's second pass then waits at the head of slice 0's lane
+       for that queue, and port 1's second pass waits behind it.
+     - ``verdict1_held_hairpins_flow``
+   * - ``PARK_WAITS`` (park always taken, I14)
+     - deadlock
+     - Port 0's SYNs park in both slices, and port 0 stops with a held
+       verdict queued. The park of slice 0 waits for that queue and holds the
+       slice's entry, so port 1's SYN for slice 0 never starts.
+     - ``verdict1_held_port0_parks``, ``parks_wait_for_their_slot``
+   * - ``NO_KEY_FORWARD`` (key forwarding from the slot ahead, R2)
+     - compare sees a different set of sessions
      - An opening SYN inserts, and a packet of the same session two cycles
        later does not see the insert.
      - ``R2_two_syns_one_set``, ``R2_packet_two_cycles_after_insert``
-   * - held last write (R3)
+   * - ``NO_HELD_WRITE`` (held last write, R3)
+     - compare sees a different set of sessions
      - An opening SYN inserts, and a packet of the same session started four
-       cycles later does not see the insert. The packet between them is out
-       of window and writes nothing.
-     - ``R3_spacing_with_sweeper_slots``, ``R3_packet_four_cycles_after_insert``
-   * - state forwarding at stage 4
+       cycles later does not see the insert.
+     - ``R3_spacing_with_sweeper_slots``,
+       ``R3_packet_four_cycles_after_insert``
+   * - ``NO_STATE_FORWARD`` (state forwarding at stage 4)
+     - hit on stale session data
      - A packet two cycles after an insert hits the new way but reads the
        bank's old data.
      - ``two_cycle_update_rule``
-   * - expiry correction for the way ahead
+   * - ``STALE_EXPIRY`` (expiry correction for the way ahead)
+     - compare sees a different set of sessions
      - A session at the edge of its timeout is refreshed by a hit, the time
        ticks, and the next packet two cycles later tests expiry against the
        stored time and misses.
      - ``refresh_at_timeout_edge``
-
-The kept credit alone removes the starvation in the model. With the
-one-cycle grant and the new retry rules the hairpin is still passed twice,
-and with the kept credit and retries through the result entry the model
-passes.
-
-With retries outside the result queues the model also passes with a
-one-entry recirculation queue for two credits, so the earlier counterexample
-of a queue smaller than the credits (a retry waiting for a result entry held
-by a second pass) no longer exists and that model is no longer in the list.
-Undoing only the wait for the held verdict's transfer (R6) no longer fails
-either, because a retry now waits until its port's verdict queue in the
-recirculation unit is empty, and the held verdict then already stands ahead
-of any final verdict. The R6 model therefore also sends retries through the
-result queues, as in the earlier form of the loop.
+   * - ``AHEAD_ALWAYS_REFRESHED`` (lifetime set only by the events that name
+       it, I15)
+     - compare sees a different set of sessions
+     - An in-window hit that does not set the lifetime is followed two cycles
+       later by a packet that takes the hit's time and sees the expired
+       session live.
+     - ``lifetime_both_fins``, ``lifetime_rst_in_trans``,
+       ``lifetime_ipv6_init``, ``lifetime_ipv4_fin``
 
 What had to be decided
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* The recirculation queue holds a second pass for every credit. The message
-  model deadlocked with fewer entries while retries took the recirculation
-  result entry, and it passes with one entry for two credits now that they do
-  not.
+* Hairpin credits belong to a port, and a credit returns with the outbound
+  pass's own verdict or when the second pass's verdict leaves its port's
+  verdict queue. A pool for both ports is drained by the stopped port's
+  hairpins.
 * A waiting hairpin keeps its credit until it starts. With a grant of one
-  cycle the message model starves it behind the retries of a parked SYN.
-* The expiry of a way refreshed by the operation one slot ahead cannot be
-  taken from the stored time, and its window result arrives too late for a
-  plain compare. Stage 3 computes both expiries and stage 4 selects, as
-  described in the pipeline section.
+  cycle the message model starved it behind the retries of a parked SYN.
+* Pending slots exist for each slice and port and are taken by IPv4 opening
+  SYNs only, and a park's verdict has an entry in the recirculation unit's
+  verdict queue, so a park never waits for a verdict port.
+* Each port has eight pending entries of its own. A shared table is filled by
+  a stopped port's parks.
+* A second pass needs only its result entry and sends its verdict through the
+  recirculation unit, whose verdict queue holds one verdict for every slot and
+  credit of its port and one for a retry.
+* A retry skips a port whose retry entry is taken, and it keeps that entry
+  until its result returns.
+* The second-pass queue holds a second pass for every credit of both ports.
+* Turns between the lane and the new descriptors pass only on contention.
+* The recirculation result entries are split by kind, so a hairpin or IPv4
+  opening SYN never waits for an entry that a second pass takes.
 * A pending entry counts its held verdict as gone when the verdict port takes
   it, not when the recirculation unit's queue lets it go, because the port can
   stay not ready for any time.
 * A retry's result goes through the recirculation unit, never straight to a
   verdict port, so that the entry is freed exactly once.
+* The expiry of a way refreshed by the operation one slot ahead cannot be
+  taken from the stored time, and its window result arrives too late for a
+  plain compare. Stage 3 computes both expiries and stage 4 selects, as
+  described in the pipeline section.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The message model covers three descriptors, two slices, one credit per slice
-(the design shares eight), one-entry queues and a pending table of two
-entries. Four descriptors did not finish in five minutes. It reduces a slice
-to one request at a time with a free choice of lookup outcome, the ingress
-lanes and the verdict arbiters to any order, and time to one timeout event per
-entry. A credit is granted in the step in which its hairpin reaches the head
-of the queue or the credit returns, whereas the crossbar grants a cycle later
-and to one slice a cycle, so the starvation bound counts lane starts, not
+The message model covers three descriptors, two slices and the resource
+sizes of its table, which keep each run within five minutes. It reduces a
+slice to one request at a time with a free choice of lookup outcome, the
+ingress lanes and the verdict arbiters to any order, a verdict port to one
+verdict a step (the output register and its spare, which can take two
+verdicts, are not modelled), and time to one timeout event per entry. Second
+passes and retries enter the slices' lanes straight from the second-pass
+queue and the pending table, so the shared recirculation lane of the ingress
+is not modelled. A credit is granted in one step to one slice, whereas the
+crossbar grants a cycle later, so the starvation bound counts starts, not
 cycles. A retry's result reaches the recirculation unit in the step that ends
-the retry, so two retry results meeting in the crossbar are not modelled, and
-the one-retry rule is checked only through the kept verdict entry. The
-fairness of the other arbiters is covered by the testbench only.
+the retry, so two retry results meeting in the crossbar are not modelled. Sets
+are not modelled, so the order of two descriptors of one set on both ports is
+covered by ``verdict0_held_shared_sessions`` only. The fairness of the other
+arbiters is covered by the testbench only.
 
 The pipeline model covers three descriptors and one sweep, two sets and two
 ways in place of 256 and four, one timeout value for all states, and an
 abstract session record (a count of updates and the last-seen time) in place
-of the TCP state and windows. Four descriptors did
-not finish in five minutes. The bank clear after reset, the counters and the
+of the TCP state and windows. The bank clear after reset, the counters and the
 results to the crossbar are not modelled.
