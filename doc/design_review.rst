@@ -370,7 +370,7 @@ named as the testbench prints them, within the runs chosen with
      - The turn passes only when the other side could have started, and each
        slice keeps one recirculation result entry for new descriptors and
        one for second passes, so the two never compete for an entry.
-     - message model (``TURN_ON_EVERY_LOAD``)
+     - message model (``SHARED_ENTRY``); no testbench test
    * - Q1
      - Split into 32-bit groups, the top's registers had 1,289 gate copies,
        each a clock of its own in the simulator. The bench's runs then took
