@@ -74,17 +74,69 @@ foreach pin $slow_pins {
 }
 puts "slew repeaters: [llength $slow_pins]"
 
+# Port delays count from the register clock pin nearest the mean clock
+# arrival. This session picks another pin among near-ties than sign-off's
+# timer, up to about 15 ps apart in early arrival at FF, so the route stage
+# read hold on input ports better than sign-off (run 35a: desc0_data[66] at
+# -4.7 ps in sign-off). The port delays are therefore taken at FF from the
+# constraints that the hand-off script writes in a session like sign-off's,
+# and every endpoint under 5 ps of hold at FF with them gets a buffer too.
+set hold_names {}
 set pins [open $::env(RESULTS_DIR)/eco_hold_pins.txt]
 while {[gets $pins name] >= 0} {
-  if {[string match "#*" $name]} {
-    continue
+  if {![string match "#*" $name]} {
+    lappend hold_names $name
   }
-  set pin [get_pins $name]
-  lappend touched [[sta::sta_to_db_pin $pin] getNet]
-  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold -net_name eco_hold]
-  lappend touched [[$buffer findITerm Y] getNet]
 }
 close $pins
+
+# the port delays of one corner as sign-off's timer sets them, on SPEF
+proc signoff_port_delays {corner libs spef} {
+  set name eco_ports_[string tolower $corner]
+  set def $::env(RESULTS_DIR)/$name.def
+  write_def $def
+  set ::env(DESIGN_DEF) $def
+  set ::env(SPEF_FILE) $spef
+  set ::env(LEF_FILES) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  set ::env(SDC_IN) $::env(SDC_FILE)
+  set ::env(SDC_OUT) $::env(RESULTS_DIR)/$name.sdc
+  set ::env(CORNER) $corner
+  set ::env(LIB_FILES) $libs
+  exec openroad -threads $::env(THREADS) -no_init -no_splash -exit scripts/handoff_sdc.tcl \
+    > $::env(REPORTS_DIR)/$name.log 2>@1
+  file delete $def
+  set stream [open $::env(SDC_OUT)]
+  set delays 0
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^set_(input|output)_delay } $line]} {
+      uplevel #0 $line
+      incr delays
+    }
+  }
+  close $stream
+  puts "port delays at sign-off's $corner reference pins: $delays"
+}
+
+signoff_port_delays FF $::env(FAST_LIB_FILES) $::env(RESULTS_DIR)/route.spef
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 5] {
+  lappend hold_names [get_full_name [$path pin]]
+}
+set hold_names [lsort -unique $hold_names]
+puts "hold buffers: [llength $hold_names]"
+
+foreach name $hold_names {
+  if {[llength [get_ports -quiet $name]]} {
+    # an output port's buffer goes on the net from its register
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    lappend touched $net
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name eco_hold -net_name eco_hold]
+  } else {
+    set pin [get_pins $name]
+    lappend touched [[sta::sta_to_db_pin $pin] getNet]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold -net_name eco_hold]
+  }
+  lappend touched [[$buffer findITerm Y] getNet]
+}
 detailed_placement
 foreach inst $kept {
   $inst setPlacementStatus PLACED
@@ -105,12 +157,14 @@ global_connect
 check_placement
 
 # Setup paths under 45 ps at SS on sign-off's extraction of this layout take
-# faster thresholds, which keep every footprint and wire. The route stage's
+# faster thresholds, which keep every footprint and wire, with the port delays
+# that sign-off sets at SS. The route stage's
 # recovery keeps 45 ps on its own extraction, but the routing after it left
 # one slice input at +39.1 ps in sign-off (run 32). Read before this stage's
 # own wires, the same pass still left a slice input at +34.5 ps (run 33).
 source flow/common/signoff_extraction.tcl
 signoff_parasitics eco
+signoff_port_delays SS $::env(SLOW_LIB_FILES) $::env(RESULTS_DIR)/eco.spef
 source $::env(TOOL_HOOKS)/signoff_timing.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* *_ASAP7_75t_R}
 unset_dont_use {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
