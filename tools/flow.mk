@@ -122,7 +122,7 @@ $(BUILD_DIR)/$(1)/route.odb: $$(call stamps,$(HOOKS) flow/common/route.tcl flow/
 	@$(run_env) $(LAYERS_$(1)) SLOW_LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" FAST_LIB_FILES="$$(call corner_libs,FF) $(FAST_LIBS_$(1))" \
 	  SIGNOFF_HOLD=$(SIGNOFF_HOLD_$(1)) $(PNR) flow/common/route.tcl > $$(@D)/route.log 2>&1 || (tail -20 $$(@D)/route.log; false)
 
-$(BUILD_DIR)/$(1)/eco.odb: $$(call stamps,$(HOOKS) $(FLOW_$(1))/eco.tcl flow/common/signoff_extraction.tcl $(BUILD_DIR)/$(1)/route.odb)
+$(BUILD_DIR)/$(1)/eco.odb: $$(call stamps,$(HOOKS) $(FLOW_$(1))/eco.tcl flow/common/signoff_extraction.tcl scripts/handoff_sdc.tcl $(BUILD_DIR)/$(1)/route.odb)
 	@echo "$$@"
 	@$(run_env) $(LAYERS_$(1)) SLOW_LIB_FILES="$$(call corner_libs,SS) $(LIBS_$(1))" FAST_LIB_FILES="$$(call corner_libs,FF) $(FAST_LIBS_$(1))" \
 	  $(PNR) $(FLOW_$(1))/eco.tcl > $$(@D)/eco.log 2>&1 || (tail -20 $$(@D)/eco.log; false)
