@@ -57,6 +57,94 @@ clock_tree_synthesis -clk_nets clk_macro \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 20
 
+# The SRAM clock buffers drive the macros' clock pins every cycle, so each
+# stands centred under a VDD and VSS pair of M5 straps, where its rails meet
+# the grid at once; one in a channel's top row, 3 um from a strap, took 0.98%
+# of the supply in the slice's sign-off IR check (run 35).
+proc strap_centres {block net layer} {
+  set centres {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer && [$box getDY] > [$box getDX]} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  return [lsort -unique -integer $centres]
+}
+set power_straps [strap_centres $block VDD M5]
+set ground_straps [strap_centres $block VSS M5]
+set pairs {}
+foreach power $power_straps {
+  foreach ground $ground_straps {
+    if {abs($power - $ground) <= 400} {
+      lappend pairs [expr {($power + $ground) / 2}]
+    }
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core [$block getCoreArea]
+set halo [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+set taken {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend taken [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || ![string match *clk_macro* [[$output getNet] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set placed 0
+  set height [$box getDY]
+  foreach pair [lsort -command [list apply {{centre a b} {expr {abs($a - $centre) - abs($b - $centre)}}} $centre] $pairs] {
+    set x [expr {$pair - [$box getDX] / 2}]
+    set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width}]
+    set x1 [expr {$x + [$box getDX]}]
+    if {abs($pair - $centre) > 10000 || $x < [$core xMin] || $x1 > [$core xMax]} {
+      continue
+    }
+    # its own row first, then the rows below
+    for {set row 0} {$row < 12 && !$placed} {incr row} {
+      set y [expr {$y0 - $row * $height}]
+      if {$y < [$core yMin]} {
+        break
+      }
+      set free 1
+      foreach area $taken {
+        lassign $area ax0 ay0 ax1 ay1
+        if {$x < $ax1 && $x1 > $ax0 && $y < $ay1 && $y + $height > $ay0} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        foreach candidate [$block getRows] {
+          if {[[$candidate getBBox] yMin] == $y} {
+            $inst setOrient [$candidate getOrient]
+          }
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend taken [list $x $y $x1 [expr {$y + $height}]]
+        puts "sram clock buffer [$inst getName] under the straps at [expr {$pair / 1000.0}] um, $row rows down"
+        set placed 1
+      }
+    }
+    if {$placed} {
+      break
+    }
+  }
+  if {!$placed} {
+    puts "sram clock buffer [$inst getName] left at [expr {$centre / 1000.0}] um, no strap pair within 10 um"
+  }
+}
+detailed_placement
+
 source [file join [file dirname [info script]] .. common scan_reorder.tcl]
 global_connect
 
