@@ -198,6 +198,10 @@ proc remove_spare_hold_buffers {} {
     lassign [$db_inst getLocation] x y
     set in_net [[sta::sta_to_db_pin $input] getNet]
     set out_net [[sta::sta_to_db_pin $output] getNet]
+
+    # a hold buffer on an input port's net may be all that keeps the port off
+    # logic, which sign-off's port check requires (run 35: cfg_arvalid)
+    if {[llength [$in_net getBTerms]]} continue
     set net_names [list [$in_net getName] [$out_net getName]]
     set loads [get_pins -of_objects [get_property $output net] -filter "direction==input"]
     set load_names [lmap load $loads {get_full_name $load}]
