@@ -76,9 +76,9 @@ puts "slew repeaters: [llength $slow_pins]"
 
 # Port delays count from the register clock pin nearest the mean clock
 # arrival. This session picks another pin among near-ties than sign-off's
-# timer, up to about 15 ps apart in early arrival at FF, so the route stage
-# read hold on input ports better than sign-off (run 35a: desc0_data[66] at
-# -4.7 ps in sign-off). The port delays are therefore taken at FF from the
+# timer, so the route stage read hold on input ports better than sign-off
+# (run 35a: 10 ps of margin in the route stage, -4.7 ps at desc0_data[66] in
+# sign-off). The port delays are therefore taken at FF from the
 # constraints that the hand-off script writes in a session like sign-off's,
 # and every endpoint under 5 ps of hold at FF with them gets a buffer too.
 set hold_names {}
