@@ -496,6 +496,50 @@ extracted slack from the sign-off command.
      - 0
      - 23,405.7 um2 top cells, 7,775 hold buffers, 41.92 mW own, 415.7 mW in all
      - r34
+   * - 35a
+     - trial, c9b630d
+     - both
+     - routed, ``signoff run --only slack,electrical``
+     - +24.0 (top, sign-off)
+     - 0
+     - -4.7 (top, FF, sign-off, 125 input ports)
+     - -
+     - 0
+     - top 248,014 um2 design area, 75%
+     - r35
+   * - 35b
+     - trial, 35a's route with the ECO stage of 3e2fe67
+     - top
+     - routed, ``signoff run --only slack``
+     - +16.1 (sign-off)
+     - 0
+     - +3.4 (FF, sign-off)
+     - -
+     - 0
+     - 271 hold buffers at input ports
+     - r35
+   * - 35
+     - 3af3dc9
+     - both
+     - whole sign-off (--record), top failed electrical
+     - +31.7 (top, sign-off)
+     - 0
+     - +11.2 (top, FF, sign-off)
+     - -
+     - 0
+     - slice IR 0.98%, clock-buffer drop 2.46% (failed)
+     - r35
+   * - 35c
+     - trial, 35's slice with the grid of 4d3c692
+     - slice
+     - routed, ``signoff run --only ir,slack``
+     - +56.4 (sign-off)
+     - 0
+     - +13.7 (sign-off)
+     - -
+     - 0
+     - slice IR 0.45%, clock-buffer drop 1.80% and 1.90% with 35's top
+     - r35
 
 Records:
 
@@ -533,3 +577,4 @@ Records:
 * r32_whole_signoff.rst: the whole sign-off of HEAD with threshold-swap power recovery, against the release 1.1 rules
 * r33_parent_gates_and_extraction.rst: one parent gate for each seldom-written queue (not taken), the routed gate on sign-off's extraction, and a threshold pass for setup in the ECO stage
 * r34_whole_signoff.rst: the whole sign-off of HEAD with the ECO stage's setup threshold pass, against the release 1.1 rules
+* r35_held_port_and_lifetimes.rst: the held verdict port, session lifetimes and chain 0's shift constraints laid out, the ECO stage on sign-off's port reference pins, the port buffer kept by power recovery and the slice's drop at its SRAM clock buffers
