@@ -505,7 +505,7 @@ extracted slack from the sign-off command.
      - -4.7 (top, FF, sign-off, 125 input ports)
      - -
      - 0
-     - top 248,014 um2 design area, 75%
+     - top 248,552 um2 design area, 75%
      - r35
    * - 35b
      - trial, 35a's route with the ECO stage of 3e2fe67
