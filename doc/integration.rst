@@ -560,11 +560,12 @@ flow's checksum of its database.
      - ``scripts/handoff_sdc.tcl``
      - plain SDC of each mode at each corner, see below
 
-Each hand-off SDC is written from the routed database. The script reads the
-project's constraint file of that mode as sign-off does, with the clock tree
-built and the hand-off parasitics loaded, and writes out each constraint
-command as it was called. Each corner's SDC is written in a session with
-that corner alone, as sign-off times them. That covers the clocks, clock
+Each hand-off SDC is written from the routed layout. The script reads the
+project's constraint file of that mode as sign-off does, in an OpenROAD
+session on the final DEF with the clock tree built and the hand-off
+parasitics loaded, and writes out each constraint command as it was called.
+Each corner's SDC is written in a session with that corner alone, as
+sign-off times them. That covers the clocks, clock
 uncertainty, case analysis, derates, port drivers and loads, port delays and
 exceptions. Object lists become ``get_ports``, ``get_pins``, ``get_clocks``
 and ``get_lib_cells`` queries of the routed netlist, with whole buses as
