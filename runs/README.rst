@@ -540,6 +540,17 @@ extracted slack from the sign-off command.
      - 0
      - slice IR 0.45%, clock-buffer drop 1.80% and 1.90% with 35's top
      - r35
+   * - 36
+     - 291e982
+     - both
+     - whole sign-off (--record), both levels pass
+     - +30.8 (top, sign-off)
+     - 0
+     - +11.7 (top, FF, sign-off)
+     - -
+     - 0
+     - 151,983 top cells, 9,010 hold buffers, 45.71 mW own, slice IR 0.45%
+     - r36
 
 Records:
 
@@ -578,3 +589,4 @@ Records:
 * r33_parent_gates_and_extraction.rst: one parent gate for each seldom-written queue (not taken), the routed gate on sign-off's extraction, and a threshold pass for setup in the ECO stage
 * r34_whole_signoff.rst: the whole sign-off of HEAD with the ECO stage's setup threshold pass, against the release 1.1 rules
 * r35_held_port_and_lifetimes.rst: the held verdict port, session lifetimes and chain 0's shift constraints laid out, the ECO stage on sign-off's port reference pins, the port buffer kept by power recovery and the slice's drop at its SRAM clock buffers
+* r36_whole_signoff.rst: the whole sign-off of HEAD with the held-port, lifetime and flow fixes
