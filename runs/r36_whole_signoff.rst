@@ -33,6 +33,12 @@ The worst setup paths now start at a slice column's flight table, whose
 entry tells whether a verdict came from a second pass and goes to the
 recirculation unit, and end at a verdict output register or its spare.
 
+.. image:: images/nat_slice_routed_r36.png
+   :width: 480
+
+The routed slice of run 36, with its twelve SRAMs along the north edge and
+the extra M6 strap pair along the top of the core.
+
 The slice's SRAM clock buffers: 13 of the 17 stand under M5 strap pairs;
 ``clkbuf_leaf_2``, ``_3``, ``_10`` and ``_11`` are in channels whose strap
 pairs lie in the macros' halos and stay where the tree builder put them.
