@@ -248,17 +248,19 @@ module nat_recirc
   logic       send_retry;
   logic [3:0] retry_slot;
 
+  localparam int HALF = ENTRIES / 2;
+
   // one-hot grant: the lowest request above the last grant, else the lowest request
-  function automatic logic [ENTRIES-1:0] rotate_first(input logic [ENTRIES-1:0] requests,
-                                                      input logic [ENTRIES-1:0] above);
-    logic [ENTRIES-1:0] high;
-    logic [ENTRIES-1:0] first;
-    logic               seen_high;
-    logic               seen;
+  function automatic logic [HALF-1:0] rotate_first(input logic [HALF-1:0] requests,
+                                                   input logic [HALF-1:0] above);
+    logic [HALF-1:0] high;
+    logic [HALF-1:0] first;
+    logic            seen_high;
+    logic            seen;
     high = requests & above;
     seen_high = 1'b0;
     seen = 1'b0;
-    for (int i = 0; i < ENTRIES; i++) begin
+    for (int i = 0; i < HALF; i++) begin
       first[i] = (high != '0) ? high[i] && !seen_high : requests[i] && !seen;
       seen_high = seen_high || high[i];
       seen = seen || requests[i];
@@ -267,37 +269,46 @@ module nat_recirc
   endfunction
 
   // entries that follow a one-hot grant
-  function automatic logic [ENTRIES-1:0] after_grant(input logic [ENTRIES-1:0] grant);
-    logic [ENTRIES-1:0] after;
-    logic               seen;
+  function automatic logic [HALF-1:0] after_grant(input logic [HALF-1:0] grant);
+    logic [HALF-1:0] after;
+    logic            seen;
     seen = 1'b0;
-    for (int i = 0; i < ENTRIES; i++) begin
+    for (int i = 0; i < HALF; i++) begin
       after[i] = seen;
       seen = seen || grant[i];
     end
     return after;
   endfunction
 
-  // retry choice a cycle ahead, for both outcomes of the send
-  logic [ENTRIES-1:0] retry_above;
-  logic [ENTRIES-1:0] retry_grant;
-  logic [ENTRIES-1:0] next_grant;
-  logic               next_found;
-  logic [3:0]         next_slot;
+  // retry choice a cycle ahead. Each port's half of the table keeps its own rotation and the
+  // ports take turns, so a port whose retry entry is taken waits in its place while the other
+  // port's entries go ahead.
+  logic [HALF-1:0] half_open [2];
+  logic [HALF-1:0] half_pick [2];
+  logic [HALF-1:0] half_above [2];
+  logic [1:0]      port_due;
+  logic            prefer_port1;
+  logic            next_port;
+  logic            next_found;
+  logic [HALF-1:0] next_pick;
+  logic [2:0]      next_index;
+  logic [HALF-1:0] retry_pick;
 
-  // entries of a port whose retry entry is taken wait, so a held port never stops the other's retries
-  logic [ENTRIES-1:0] entry_open;
+  for (genvar port = 0; port < 2; port++) begin : g_choice
+    assign half_open[port] = entry_due[port*HALF +: HALF] & {HALF{retry_room[port]}};
+    assign half_pick[port] = rotate_first(half_open[port], half_above[port]);
+    assign port_due[port] = |half_open[port];
+  end
 
-  assign entry_open = entry_due & ((entry_port & {ENTRIES{retry_room[1]}}) | (~entry_port & {ENTRIES{retry_room[0]}}));
-  assign next_grant = send_retry ? rotate_first(entry_open & ~retry_grant, after_grant(retry_grant))
-                                 : rotate_first(entry_open, retry_above);
-  assign next_found = |next_grant;
+  assign next_port = port_due[1] && (!port_due[0] || prefer_port1);
+  assign next_found = |port_due;
+  assign next_pick = half_pick[next_port];
 
   always_comb begin
-    next_slot = 4'd0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (next_grant[i]) begin
-        next_slot = next_slot | 4'(i);
+    next_index = 3'd0;
+    for (int i = 0; i < HALF; i++) begin
+      if (next_pick[i]) begin
+        next_index = next_index | 3'(i);
       end
     end
   end
@@ -325,17 +336,19 @@ module nat_recirc
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefer_retry <= 1'b0;
-      retry_above <= '0;
-      retry_grant <= '0;
+      prefer_port1 <= 1'b0;
+      half_above[0] <= '0;
+      half_above[1] <= '0;
+      retry_pick <= '0;
       retry_found <= 1'b0;
       retry_slot <= 4'd0;
       retry_port <= 1'b0;
       retry_busy <= 1'b0;
     end else begin
-      retry_grant <= next_grant;
+      retry_pick <= next_pick;
       retry_found <= next_found;
-      retry_slot <= next_slot;
-      retry_port <= entry_port[next_slot];
+      retry_slot <= {next_port, next_index};
+      retry_port <= next_port;
       if (send_retry) begin
         retry_busy <= 1'b1;
       end else if (take_retry) begin
@@ -347,7 +360,8 @@ module nat_recirc
         prefer_retry <= 1'b0;
       end
       if (send_retry) begin
-        retry_above <= after_grant(retry_grant);
+        half_above[retry_port] <= after_grant(retry_pick);
+        prefer_port1 <= !retry_port;
       end
     end
   end
