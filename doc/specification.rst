@@ -487,11 +487,13 @@ If the port's eight entries are in use the unit sends a drop with
 ``REASON_PENDING_FULL`` instead. An entry's retry interval starts when its held verdict has left its
 verdict port, and the entry is retried with ``PASS_RETRY`` and its slot number
 each time ``RETRY_INTERVAL`` cycles have passed. The table has at most one
-retry in flight, and entries that are due take turns. A retry is sent only
-while the retry entry of its port's verdict queue is free, and it keeps that
-entry until its result returns, so due entries of a port whose entry is taken
-wait and the other port's entries go ahead. An entry with a retry in flight is
-neither retried nor expired. When the retry's result returns:
+retry in flight, and entries that are due take turns. Each port's entries are
+retried in rotating order, and the two ports alternate while both have entries
+due. A retry is sent only while the retry entry of its port's verdict queue is
+free, and it keeps that entry until its result returns, so due entries of a
+port whose entry is taken wait in their place in that port's rotation and the
+other port's entries go ahead. An entry with a retry in flight is neither
+retried nor expired. When the retry's result returns:
 
 * A verdict with a reason other than ``REASON_MISS`` (a hit, possibly dropped
   for its window) goes to the entry's port and frees the entry.
