@@ -739,12 +739,14 @@ Where requests meet
      - Its result queues and then its new-descriptor queues fill, and its
        ``descN_ready`` falls when its ingress lane fills. The other port keeps
        flowing, with its hairpins and parked SYNs, because no resource that
-       both ports use waits for a verdict port. At ``SLICES`` = 8 in the
-       backpressure run, with ``verdict0_ready`` held low port 1 gives 994
-       verdicts per 1,000 cycles on in-window ACKs of 400 sessions that both
-       ports share and a fifth of misses, and with ``verdict1_ready`` held low
-       port 0 gives 993 on the same traffic with a tenth of new hairpinned
-       descriptors. No figure is given for other slice counts.
+       both ports use waits for a verdict port. At ``SLICES`` = 8, with
+       ``verdict0_ready`` held low port 1 gives at least 985 verdicts per
+       1,000 cycles on in-window ACKs of 400 sessions that both ports share
+       and a fifth of misses, and with ``verdict1_ready`` held low port 0
+       gives at least 970 on the same traffic with a tenth of new hairpinned
+       descriptors (half opening SYNs and half ACKs of fresh tuples in the
+       pool). Both are floors over a window of 10,000 cycles that starts once
+       the port has been held for 6,000. No figure is given for other slice counts.
 
 Reset edges
 ~~~~~~~~~~~
