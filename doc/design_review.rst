@@ -4,7 +4,7 @@ Brechin-NAT design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each working concrete cases through it. Rows R1 to
 R20 are the faults they showed in the plan, and rows C1 to C5 those shown in
-the plan once the first fixes were in. Rows I1 to I16 are faults found later in
+the plan once the first fixes were in. Rows I1 to I17 are faults found later in
 the implementation, by sign-off runs, the project's scripts, mutants and runs
 with one verdict port held not ready.
 Rows Q1 and Q2 come from the review of the split clock gates of the top's
@@ -354,6 +354,18 @@ named as the testbench prints them, within the runs chosen with
      - minor
      - Chain 0's ports count from ``cfg_clk`` in both modes.
      - ``make floorplan-top`` (scan-clocks) and ``floorplan-broken-scan``
+   * - I17
+     - ``RETRY_INTERVAL`` 1, four port 1 entries always due, and port 0
+       entries 0 to 6 finishing and parking again while entry 7's session is
+       inserted. The retry choice had one rotation over all sixteen entries
+       and skipped port 0 while its retry entry was taken, so the rotation
+       moved into port 1's half and restarted at entry 0, and entry 7 was
+       not retried for as long as the traffic went on.
+     - serious
+     - Each port's entries have their own rotation, moved only by that
+       port's retries, and the ports alternate while both have entries due.
+     - ``due_entries_take_turns``, ``retries_pass_a_held_port`` and
+       ``random_parks_expire_in_turn`` (``pending``)
    * - V1
      - A verdict port that stops after parking keeps its pending entries,
        which are neither released nor retried, so the shared 16-entry table
