@@ -28,6 +28,24 @@ set channel [odb::dbBlockage_create $block [$core xMin] $band_top [$core xMax] [
 # port buffers on the inputs, so that no port meets logic and a hold buffer side by side
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
 
+# Setup repair takes out buffers it finds slow, port buffers too (cfg_awaddr[8] in run 37a),
+# so each port buffer is kept as it is through every later repair.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers kept: [llength $port_buffers]"
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 odb::dbBlockage_destroy $channel
 
