@@ -858,7 +858,13 @@ where it stands, inside the top. The testbench has 12 runs, chosen by
        while parked, full table, order of held and final verdicts, retries in
        flight at expiry, verdict ports ready at random, counters, and port 0
        parks beside a stopped port 1, each held within 16 cycles and final
-       within one retry interval of its session's insert
+       within one retry interval of its session's insert. Due entries take
+       turns: a port 0 SYN beside port 0 parks that keep returning and port 1
+       parks always due, a port 0 SYN beside a port 1 whose retry entry is
+       taken, and the first SYN of each port with all 16 entries in use are
+       each final within 400 cycles of their session's insert, and every
+       reject at a timeout of one tick comes within 400 cycles of its expiry
+       tick
    * - ``reset_core``
      - core reset in light and full traffic and with verdicts waiting, the
        ready and verdict edges, discarded descriptors, configuration kept,
