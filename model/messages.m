@@ -966,195 +966,203 @@ rule "all verdicts out"
 begin
 end;
 
--- each descriptor owned by exactly one place
+-- each descriptor owned by exactly one place. The invariants are checked on every successor, so
+-- each tallies its holders in one pass over the state.
 
-function owners(t: tag_t): 0..16;
-var
-  n: 0..16;
+procedure own(var n: array[tag_t] of 0..16; t: tag_t);
 begin
-  n := desc[t].finals;
+  n[t] := n[t] + 1;
+end;
+
+function owners_single(): boolean;
+var
+  n: array[tag_t] of 0..16;
+begin
+  for t: tag_t do
+    n[t] := desc[t].finals;
+  endfor;
   for s: slice_t do
     for p: port_t do
       for i := 0 to NEW_DEPTH - 1 do
         if i < new_queue[s][p].count then
-          if new_queue[s][p].item[i].tag = t then
-            n := n + 1;
-          endif;
+          own(n, new_queue[s][p].item[i].tag);
         endif;
       endfor;
     endfor;
     for i := 0 to LANE_DEPTH - 1 do
       if i < lane[s].count then
-        if lane[s].item[i].tag = t then
-          n := n + 1;
-        endif;
+        own(n, lane[s].item[i].tag);
       endif;
     endfor;
     if busy[s] then
-      if active[s].tag = t then
-        n := n + 1;
-      endif;
+      own(n, active[s].tag);
     endif;
     for q: port_t do
       for i := 0 to RESULT_DEPTH - 1 do
         if i < results[s][q].count then
-          if results[s][q].item[i].tag = t then
-            n := n + 1;
-          endif;
+          own(n, results[s][q].item[i].tag);
         endif;
       endfor;
     endfor;
     for i := 0 to 1 do
       if i < recirc_results[s].count then
-        if recirc_results[s].item[i].tag = t then
-          n := n + 1;
-        endif;
+        own(n, recirc_results[s].item[i].tag);
       endif;
     endfor;
   endfor;
   for i := 0 to RECIRC_DEPTH - 1 do
     if i < recirc_count then
-      if recirc_queue[i].tag = t then
-        n := n + 1;
-      endif;
+      own(n, recirc_queue[i].tag);
     endif;
   endfor;
   for e: entry_t do
     if pending[e].state = WAIT_HELD | pending[e].state = IDLE then
-      if pending[e].tag = t then
-        n := n + 1;
-      endif;
+      own(n, pending[e].tag);
     endif;
   endfor;
   for p: port_t do
     for i := 0 to VERDICT_DEPTH - 1 do
       if i < verdicts[p].count then
-        if verdicts[p].item[i].tag = t & verdicts[p].item[i].action != HELD then
-          n := n + 1;
+        if verdicts[p].item[i].action != HELD then
+          own(n, verdicts[p].item[i].tag);
         endif;
       endif;
     endfor;
   endfor;
-  return n;
+  for t: tag_t do
+    if desc[t].accepted & n[t] != 1 then
+      return false;
+    endif;
+  endfor;
+  return true;
 end;
 
 invariant "one owner per descriptor"
-  forall t: tag_t do
-    desc[t].accepted -> owners(t) = 1
-  endforall;
+  owners_single();
 
 -- a slot is taken exactly while one IPv4 opening SYN holds it
 
-function slot_holders(s: slice_t; p: port_t): 0..16;
+function slots_single(): boolean;
 var
-  n: 0..16;
+  n: array[slice_t] of array[port_t] of 0..16;
   r: request_t;
   x: result_t;
+  v: verdict_t;
 begin
-  n := 0;
-  if busy[s] then
-    r := active[s];
-    if may_recirc(r) & desc[r.tag].kind = V4_SYN & desc[r.tag].port = p then
-      n := n + 1;
-    endif;
-  endif;
-  for i := 0 to 1 do
-    if i < recirc_results[s].count then
-      x := recirc_results[s].item[i];
-      if x.kind = RESULT_PARK & desc[x.tag].port = p then
-        n := n + 1;
+  for s: slice_t do
+    for p: port_t do
+      n[s][p] := 0;
+    endfor;
+  endfor;
+  for s: slice_t do
+    if busy[s] then
+      r := active[s];
+      if may_recirc(r) & desc[r.tag].kind = V4_SYN then
+        n[s][desc[r.tag].port] := n[s][desc[r.tag].port] + 1;
       endif;
     endif;
-  endfor;
-  for i := 0 to VERDICT_DEPTH - 1 do
-    if i < verdicts[p].count then
-      if verdicts[p].item[i].use = USE_SLOT & verdicts[p].item[i].origin = s then
-        n := n + 1;
+    for i := 0 to 1 do
+      if i < recirc_results[s].count then
+        x := recirc_results[s].item[i];
+        if x.kind = RESULT_PARK then
+          n[s][desc[x.tag].port] := n[s][desc[x.tag].port] + 1;
+        endif;
       endif;
-    endif;
+    endfor;
   endfor;
-  return n;
+  for p: port_t do
+    for i := 0 to VERDICT_DEPTH - 1 do
+      if i < verdicts[p].count then
+        v := verdicts[p].item[i];
+        if v.use = USE_SLOT then
+          n[v.origin][p] := n[v.origin][p] + 1;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  for s: slice_t do
+    for p: port_t do
+      if n[s][p] != (slot_taken[s][p] ? 1 : 0) then
+        return false;
+      endif;
+    endfor;
+  endfor;
+  return true;
 end;
 
 invariant "slots held by one descriptor each"
-  forall s: slice_t do
-    forall p: port_t do
-      slot_holders(s, p) = (slot_taken[s][p] ? 1 : 0)
-    endforall
-  endforall;
+  slots_single();
 
 -- a credit is out exactly while its grant or one hairpin holds it
 
-function is_second(r: request_t): boolean;
-begin
-  return r.pass = PASS_SECOND;
-end;
-
-function credit_holders(c: port_t): 0..16;
+function credits_single(): boolean;
 var
-  n: 0..16;
+  n: array[port_t] of 0..16;
   r: request_t;
   x: result_t;
 begin
-  n := 0;
+  for c: port_t do
+    n[c] := credits[c];
+  endfor;
   for k: slice_t do
     for p: port_t do
-      if granted[k][p] & pool(p) = c then
-        n := n + 1;
+      if granted[k][p] then
+        n[pool(p)] := n[pool(p)] + 1;
       endif;
       for i := 0 to NEW_DEPTH - 1 do
         if i < new_queue[k][p].count then
-          if is_second(new_queue[k][p].item[i]) & pool(p) = c then
-            n := n + 1;
+          if new_queue[k][p].item[i].pass = PASS_SECOND then
+            n[pool(p)] := n[pool(p)] + 1;
           endif;
         endif;
       endfor;
     endfor;
     if busy[k] then
       r := active[k];
-      if pool(desc[r.tag].port) = c & desc[r.tag].kind = HAIRPIN & r.pass != PASS_RETRY then
-        n := n + 1;
+      if desc[r.tag].kind = HAIRPIN & r.pass != PASS_RETRY then
+        n[pool(desc[r.tag].port)] := n[pool(desc[r.tag].port)] + 1;
       endif;
     endif;
     for i := 0 to LANE_DEPTH - 1 do
       if i < lane[k].count then
-        if is_second(lane[k].item[i]) & pool(desc[lane[k].item[i].tag].port) = c then
-          n := n + 1;
+        if lane[k].item[i].pass = PASS_SECOND then
+          n[pool(desc[lane[k].item[i].tag].port)] := n[pool(desc[lane[k].item[i].tag].port)] + 1;
         endif;
       endif;
     endfor;
     for i := 0 to 1 do
       if i < recirc_results[k].count then
         x := recirc_results[k].item[i];
-        if x.kind != RESULT_PARK & pool(desc[x.tag].port) = c then
-          n := n + 1;
+        if x.kind != RESULT_PARK then
+          n[pool(desc[x.tag].port)] := n[pool(desc[x.tag].port)] + 1;
         endif;
       endif;
     endfor;
   endfor;
   for i := 0 to RECIRC_DEPTH - 1 do
     if i < recirc_count then
-      if pool(desc[recirc_queue[i].tag].port) = c then
-        n := n + 1;
-      endif;
+      n[pool(desc[recirc_queue[i].tag].port)] := n[pool(desc[recirc_queue[i].tag].port)] + 1;
     endif;
   endfor;
   for q: port_t do
     for i := 0 to VERDICT_DEPTH - 1 do
-      if i < verdicts[q].count & pool(q) = c then
+      if i < verdicts[q].count then
         if verdicts[q].item[i].use = USE_CREDIT then
-          n := n + 1;
+          n[pool(q)] := n[pool(q)] + 1;
         endif;
       endif;
     endfor;
   endfor;
-  return n;
+  for c: port_t do
+    if n[c] != (SHARED_CREDITS ? (c = 0 ? 2 * CREDITS : 0) : CREDITS) then
+      return false;
+    endif;
+  endfor;
+  return true;
 end;
 
 invariant "credits held by one grant or hairpin each"
-  forall c: port_t do
-    credits[c] + credit_holders(c) = (SHARED_CREDITS ? (c = 0 ? 2 * CREDITS : 0) : CREDITS)
-  endforall;
+  credits_single();
 
 function retry_holders(p: port_t): 0..16;
 var
