@@ -7,11 +7,17 @@ TIME_LIMIT := 300
 # one thread keeps the verifier within its share of the machine
 RUMUR_FLAGS := --threads 1 --deadlock-detection stuck
 
-.PHONY: all messages pipeline counterexamples clean
+.PHONY: all messages one_slice pipeline counterexamples clean
 
-all: messages pipeline
+all: messages one_slice pipeline
 
-messages pipeline: %: $(BUILD)/%
+# the message model again at one slice, with a third descriptor on port 0 that can park again in
+# an entry freed by a retry
+ONE_SLICE := SLICES=1,PORT0_DESCRIPTORS=3
+
+comma := ,
+
+messages one_slice pipeline: %: $(BUILD)/%
 	timeout $(TIME_LIMIT) $< > $(BUILD)/$@.log 2>&1 || { tail -n 40 $(BUILD)/$@.log; exit 1; }
 	grep -A 3 "^Status" $(BUILD)/$@.log
 	grep "states, " $(BUILD)/$@.log
@@ -22,19 +28,30 @@ $(BUILD)/%: $(BUILD)/%.c
 $(BUILD)/%.c: %.m | $(BUILD)
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(BUILD)/one_slice.m: messages.m | $(BUILD)
+	cp $< $@
+	for setting in $(subst $(comma), ,$(ONE_SLICE)); do \
+	  sed -i "s/^  $${setting%%=*}: [^;]*;/  $${setting%%=*}: $${setting#*=};/" $@; \
+	done
+
 $(BUILD):
 	mkdir -p $@
 
-# Each line undoes one fix. Every such model must fail, and its trace is kept.
+# Each line undoes one fix, with the sizes that show it. Every such model must fail, and its trace
+# is kept.
 FIXES_OFF := \
   messages:SHARED_LANE=true:r1_shared_lane \
   messages:RETRY_BEFORE_HELD=true:r6_retry_before_held \
   messages:EXPIRE_IN_FLIGHT=true:r6_expire_in_flight \
   messages:SHARED_CREDITS=true:shared_credits \
-  messages:SHARED_TABLE=true:shared_table \
+  messages:$(ONE_SLICE),SHARED_TABLE=true:shared_table \
   messages:SHARED_ENTRY=true:shared_entry \
   messages:SECOND_PASS_WAITS=true:second_pass_waits \
   messages:PARK_WAITS=true:park_waits \
+  messages:SHARED_ROTATION=true:shared_rotation \
   pipeline:NO_KEY_FORWARD=true:r2_no_key_forward \
   pipeline:NO_HELD_WRITE=true:r3_no_held_write \
   pipeline:NO_STATE_FORWARD=true:no_state_forward \
@@ -43,9 +60,12 @@ FIXES_OFF := \
 
 counterexamples: | $(BUILD)
 	@for fix in $(FIXES_OFF); do \
-	  model=$${fix%%:*}; rest=$${fix#*:}; setting=$${rest%%:*}; name=$${rest#*:}; \
-	  constant=$${setting%%=*}; value=$${setting#*=}; \
-	  sed "s/^  $$constant: [^;]*;/  $$constant: $$value;/" $$model.m > $(BUILD)/$$name.m; \
+	  model=$${fix%%:*}; rest=$${fix#*:}; settings=$${rest%%:*}; name=$${rest#*:}; \
+	  cp $$model.m $(BUILD)/$$name.m; \
+	  for setting in $$(echo $$settings | tr , ' '); do \
+	    constant=$${setting%%=*}; value=$${setting#*=}; \
+	    sed -i "s/^  $$constant: [^;]*;/  $$constant: $$value;/" $(BUILD)/$$name.m; \
+	  done; \
 	  $(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$$name.c $(BUILD)/$$name.m || exit 1; \
 	  $(CC) $(CFLAGS) -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread || exit 1; \
 	  timeout $(TIME_LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1; status=$$?; \

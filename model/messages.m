@@ -8,7 +8,11 @@ const
 
   -- one credit for each port lets two slices ask for it at once and run the pool dry
   CREDITS: 1;
-  PENDING: 1;
+
+  -- two entries give port 0 a retry rotation
+  PORT0_PENDING: 2;
+  PORT1_PENDING: 1;
+  ENTRIES: PORT0_PENDING + PORT1_PENDING;
   RECIRC_DEPTH: 2 * CREDITS;
   VERDICT_DEPTH: SLICES + CREDITS + 1;
 
@@ -26,7 +30,7 @@ const
   -- true draws the hairpin credits of both ports from one pool of 2 * CREDITS
   SHARED_CREDITS: false;
 
-  -- true parks both ports in one pending table of 2 * PENDING entries
+  -- true parks both ports in one pending table of ENTRIES entries
   SHARED_TABLE: false;
 
   -- true gives each slice one recirculation result entry for new descriptors and second passes
@@ -42,13 +46,18 @@ const
   -- queue is empty
   PARK_WAITS: false;
 
+  -- true keeps one retry rotation over the whole pending table, which skips the entries of a port
+  -- whose retry entry is taken, and no turns between the ports
+  SHARED_ROTATION: false;
+
   -- Murphi checks no fairness, so starvation is bounded instead. The ports take turns on every
   -- load, and lane and new descriptors only when both could start. A new descriptor that can start
   -- is passed at most by a lane start holding the turn, by one start of the other port, which
   -- then gives it the port turn, and by a second lane start holding the turn that start passed.
   -- Second passes never take the entry of a new descriptor, so it cannot be held off in between.
-  -- The first lane start needs a turn won by a fourth descriptor, so three descriptors give two.
-  PASSED_LIMIT: 2;
+  -- The first lane start needs a turn won by a fourth descriptor, so three descriptors give two
+  -- and four the full three.
+  PASSED_LIMIT: PORT0_DESCRIPTORS + PORT1_DESCRIPTORS > 3 ? 3 : 2;
 
 type
   slice_t: 0..SLICES-1;
@@ -56,7 +65,8 @@ type
   recirc_entry_t: enum { FOR_NEW, FOR_SECOND };
   source_t: 0..SLICES;
   tag_t: 0..PORT0_DESCRIPTORS+PORT1_DESCRIPTORS-1;
-  entry_t: 0..2*PENDING-1;
+  entry_t: 0..ENTRIES-1;
+  choice_t: 0..ENTRIES;
   credit_t: 0..2*CREDITS;
   -- plain last, so that of two counterexamples of one length the one that shows a descriptor
   -- needing a recirculation entry is found
@@ -158,6 +168,10 @@ var
   pending: array[entry_t] of entry_rec_t;
   verdicts: array[port_t] of verdict_queue_t;
   retry_taken: array[port_t] of boolean;
+  last_retry: array[port_t] of entry_t;
+  retry_turn: port_t;
+  own_passed: array[entry_t] of 0..ENTRIES;
+  other_passed: array[entry_t] of 0..ENTRIES;
   stopped: array[port_t] of boolean;
 
 -- request and result needs
@@ -174,7 +188,17 @@ end;
 
 function entry_port(e: entry_t): port_t;
 begin
-  return e < PENDING ? 0 : 1;
+  return e < PORT0_PENDING ? 0 : 1;
+end;
+
+function half_first(p: port_t): entry_t;
+begin
+  return p = 0 ? 0 : PORT0_PENDING;
+end;
+
+function half_size(p: port_t): choice_t;
+begin
+  return p = 0 ? PORT0_PENDING : PORT1_PENDING;
 end;
 
 function may_recirc(r: request_t): boolean;
@@ -269,16 +293,52 @@ begin
   return false;
 end;
 
-function retry_may_go(e: entry_t): boolean;
+function retry_open(e: entry_t): boolean;
 begin
-  return !retry_in_flight() & !retry_taken[desc[pending[e].tag].port];
+  return pending[e].state = IDLE & !retry_taken[desc[pending[e].tag].port];
+end;
+
+-- first open entry after the last one sent, in rotating order over size entries from first
+function rotate_from(last: entry_t; first: entry_t; size: choice_t): choice_t;
+var
+  e: entry_t;
+begin
+  e := last;
+  for i: entry_t do
+    if i < size then
+      e := first + (e - first + 1) % size;
+      if retry_open(e) then
+        return e;
+      endif;
+    endif;
+  endfor;
+  return ENTRIES;
+end;
+
+function retry_choice(): choice_t;
+var
+  pick: array[port_t] of choice_t;
+begin
+  if retry_in_flight() then
+    return ENTRIES;
+  endif;
+  if SHARED_ROTATION then
+    return rotate_from(last_retry[0], 0, ENTRIES);
+  endif;
+  for p: port_t do
+    pick[p] := rotate_from(last_retry[p], half_first(p), half_size(p));
+  endfor;
+  if pick[1] != ENTRIES & (pick[0] = ENTRIES | retry_turn = 1) then
+    return pick[1];
+  endif;
+  return pick[0];
 end;
 
 -- entries that hold parks of a port
 
-function parked_count(p: port_t): 0..2*PENDING;
+function parked_count(p: port_t): 0..ENTRIES;
 var
-  n: 0..2*PENDING;
+  n: 0..ENTRIES;
 begin
   n := 0;
   for e: entry_t do
@@ -463,6 +523,43 @@ begin
   endfor;
 end;
 
+-- An open entry of a port with H entries is passed by at most H - 1 retries of its own port,
+-- because the port's pointer moves only towards it, and by at most H of the other port, one
+-- ahead of each retry of its port, because each retry hands the turn to the other port. A port
+-- whose retry entry is taken has no open entry, so those retries are not counted. The design's
+-- limits are 7 and 8.
+function own_limit(e: entry_t): choice_t;
+begin
+  return half_size(entry_port(e)) - 1;
+end;
+
+function other_limit(e: entry_t): choice_t;
+begin
+  return half_size(entry_port(e));
+end;
+
+-- count the open entries that the retry passes
+procedure pass_open(sent: entry_t);
+begin
+  for e: entry_t do
+    if e != sent & retry_open(e) then
+      if entry_port(e) = entry_port(sent) then
+        if own_passed[e] = own_limit(e) then
+          error "pending entry starved by retries of its port";
+        endif;
+        own_passed[e] := own_passed[e] + 1;
+      else
+        if other_passed[e] = other_limit(e) then
+          error "pending entry starved by retries of the other port";
+        endif;
+        other_passed[e] := other_passed[e] + 1;
+      endif;
+    endif;
+  endfor;
+  own_passed[sent] := 0;
+  other_passed[sent] := 0;
+end;
+
 procedure put_result(s: slice_t; q: port_t; k: result_kind_t; a: action_t);
 var
   r: request_t;
@@ -589,7 +686,18 @@ begin
     pending[e].state := FREE;
     undefine pending[e].tag;
     undefine pending[e].timed_out;
+    own_passed[e] := 0;
+    other_passed[e] := 0;
   endfor;
+
+  -- each rotation starts at the lowest entry
+  for p: port_t do
+    last_retry[p] := half_first(p) + half_size(p) - 1;
+  endfor;
+  if SHARED_ROTATION then
+    last_retry[0] := ENTRIES - 1;
+  endif;
+  retry_turn := 0;
 end;
 
 -- ingress
@@ -791,7 +899,7 @@ ruleset s: slice_t do
         desc[r.tag].parked := true;
         push_verdict(r.tag, HELD, USE_SLOT, s);
       else
-        if !stopped[p] & parked_count(p) < PENDING then
+        if !stopped[p] & parked_count(p) < half_size(p) then
           error "park dropped while its port has a free entry";
         endif;
         push_verdict(r.tag, DROP, USE_SLOT, s);
@@ -823,23 +931,32 @@ begin
   pop_recirc();
 end;
 
-ruleset e: entry_t do
-  rule "retry enters its lane"
-    pending[e].state = IDLE
-    & lane_space(desc[pending[e].tag].slice, desc[pending[e].tag].port)
-    & retry_may_go(e)
-  ==>
-  var
-    r: request_t;
-  begin
-    r.tag := pending[e].tag;
-    r.pass := PASS_RETRY;
-    r.slot := e;
-    push_lane(desc[r.tag].slice, r);
-    pending[e].state := IN_FLIGHT;
-    retry_taken[desc[r.tag].port] := true;
-  end;
+-- the retry is chosen before its lane is known, so it waits for room in that lane
+rule "retry enters its lane"
+  retry_choice() != ENTRIES
+  & lane_space(desc[pending[retry_choice()].tag].slice, desc[pending[retry_choice()].tag].port)
+==>
+var
+  e: entry_t;
+  r: request_t;
+begin
+  e := retry_choice();
+  pass_open(e);
+  r.tag := pending[e].tag;
+  r.pass := PASS_RETRY;
+  r.slot := e;
+  push_lane(desc[r.tag].slice, r);
+  pending[e].state := IN_FLIGHT;
+  retry_taken[desc[r.tag].port] := true;
+  if SHARED_ROTATION then
+    last_retry[0] := e;
+  else
+    last_retry[entry_port(e)] := e;
+    retry_turn := 1 - entry_port(e);
+  endif;
+end;
 
+ruleset e: entry_t do
   rule "pending entry times out"
     pending[e].state != FREE & !pending[e].timed_out
   ==>
