@@ -902,8 +902,9 @@ Protocol models
 ---------------
 
 Two Murphi models run under ``make model`` (rumur, one thread, five minutes
-each). Both pass. ``make -C model counterexamples`` undoes each fix in turn
-and requires every such model to fail.
+a run), the message model at two sizes. All three runs pass. ``make -C model
+counterexamples`` undoes each fix in turn and requires every such model to
+fail.
 
 Message model
 ~~~~~~~~~~~~~
@@ -912,11 +913,12 @@ Message model
 slices, the recirculation unit and the pending table. Three descriptors are
 accepted (two on port 0, one on port 1), each a plain packet, a hairpin or an
 IPv4 opening SYN, to either slice and with either target slice for a second
-pass. The slice finishes one request at a time and chooses each outcome that
-the rules allow (forward or drop of an outbound pass, hit or park of a SYN,
-hit or miss of a retry). A pending entry may pass its timeout at any point,
-and either verdict port may stop for good at any point while the other still
-takes verdicts.
+pass. A second run has one slice and a third descriptor on port 0, which can
+park again in an entry that a retry has freed. The slice finishes one request
+at a time and chooses each outcome that the rules allow (forward or drop of an
+outbound pass, hit or park of a SYN, hit or miss of a retry). A pending entry
+may pass its timeout at any point, and either verdict port may stop for good
+at any point while the other still takes verdicts.
 
 .. list-table::
    :header-rows: 1
@@ -943,7 +945,7 @@ takes verdicts.
      - 1
      - 1
    * - pending entries per port
-     - 1
+     - 2 on port 0, 1 on port 1
      - 8
    * - second-pass queue
      - 2 (one per credit)
@@ -960,7 +962,10 @@ port. A hairpin or SYN reserves the slice's new-descriptor recirculation
 entry, and a second pass the second-pass entry. Both kinds of result leave
 the slice in one queue in arrival order. The ports take turns on every load,
 and the lane and the new descriptors only when both could start. A retry is
-sent only while no retry is in flight and its port's retry entry is free.
+sent only while no retry is in flight. An entry is open while it is due and
+its port's retry entry is free. Each port takes its open entries in rotating
+order from the last one it sent, and the ports take turns while both have an
+open entry.
 
 The model checks the following.
 
@@ -980,18 +985,49 @@ The model checks the following.
   also when the other port has stopped (liveness), and no reachable state is
   stuck.
 * Starvation. A new descriptor that could start is passed by at most
-  ``PASSED_LIMIT`` starts of the lane or the other port before it starts.
-  Murphi checks no fairness, so this bound stands in for a check that every
-  waiting descriptor starts.
+  ``PASSED_LIMIT`` starts of the lane or the other port before it starts. An
+  open pending entry of a port with H entries is passed by at most H - 1
+  retries of its own port and H of the other port before its retry is sent.
+  Murphi checks no fairness, so these bounds stand in for a check that every
+  waiting descriptor and every due entry goes.
 
 The bound of the design is three starts: a lane start holding the turn, one
 start of the other port, which then leaves the port turn to the waiting
 descriptor, and a second lane start with the turn that start passed on.
 Second passes never take a new descriptor's entry, so nothing holds it off in
 between. The first lane start needs a turn won by a fourth descriptor, so the
-model's limit is 2. A limit of 1 fails (a plain descriptor, and with the plain
-ones left out an IPv4 opening SYN, is passed twice). The passing run explores
-1,665,735 states in 219 s.
+model's limit is 2 with three descriptors and 3 with four. A limit of 1 fails
+in the first run (an IPv4 opening SYN is passed twice).
+
+A port's rotation moves only with its own retries and never past an open
+entry, so at most the H - 1 other entries of the port go first. Each retry
+gives the turn to the other port, so that port sends at most one retry ahead
+of each retry of the waiting entry's port, H in all. A port whose retry entry
+is taken has no open entry, and the retries sent meanwhile are not counted.
+The design's limits are 7 and 8 retries. Both limits are reached in the second
+run, and each fails when lowered by one (the own-port limit on port 0, the only
+port with a rotation).
+
+The passing runs of the message model are the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slices
+     - Descriptors (port 0, port 1)
+     - States
+     - Time
+   * - ``messages``
+     - 2
+     - 2, 1
+     - 2,440,866
+     - 252 s
+   * - ``one_slice``
+     - 1
+     - 3, 1
+     - 1,779,387
+     - 153 s
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -1048,10 +1084,10 @@ the failed check.
      - Port 0's two hairpins hold both credits of the shared pool behind
        port 0's stopped verdict port, and port 1's hairpin never gets one.
      - ``verdict1_held_hairpins_flow``
-   * - ``SHARED_TABLE`` (pending entries per port, V1)
+   * - ``SHARED_TABLE`` (pending entries per port, V1), one slice
      - park dropped while its port has a free entry
-     - Port 0's SYNs park in both entries of the shared table, and port 1's
-       SYN that misses next is dropped.
+     - Port 0's three SYNs park in all three entries of the shared table, and
+       port 1's SYN that misses next is dropped.
      - ``ninth_park_of_a_stopped_port``
    * - ``SHARED_ENTRY`` (entries split by kind and turn on contention, V2)
      - IPv4 opening SYN starved
@@ -1070,6 +1106,13 @@ the failed check.
        verdict queued. The park of slice 0 waits for that queue and holds the
        slice's entry, so port 1's SYN for slice 0 never starts.
      - ``verdict1_held_port0_parks``, ``parks_wait_for_their_slot``
+   * - ``SHARED_ROTATION`` (a retry rotation for each port and turns between
+       the ports)
+     - pending entry starved by retries of the other port
+     - Port 0's SYNs park in entries 0 and 1 and port 1's SYN in entry 2. The
+       retry of entry 0 misses, and the rotation goes on to entry 1, so port
+       1's entry is passed by two retries of port 0.
+     - none
    * - ``NO_KEY_FORWARD`` (key forwarding from the slot ahead, R2)
      - compare sees a different set of sessions
      - An opening SYN inserts, and a packet of the same session two cycles
@@ -1120,6 +1163,10 @@ What had to be decided
   credit of its port and one for a retry.
 * A retry skips a port whose retry entry is taken, and it keeps that entry
   until its result returns.
+* Each port's pending entries are retried in their own rotating order, and the
+  ports take turns. One rotation over the table let a port's due entries wait
+  behind every due entry of the other port, and passed a port's higher entries
+  again each time a lower entry finished and parked anew.
 * The second-pass queue holds a second pass for every credit of both ports.
 * Turns between the lane and the new descriptors pass only on contention.
 * The recirculation result entries are split by kind, so a hairpin or IPv4
@@ -1137,21 +1184,26 @@ What had to be decided
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The message model covers three descriptors, two slices and the resource
-sizes of its table, which keep each run within five minutes. It reduces a
-slice to one request at a time with a free choice of lookup outcome, the
-ingress lanes and the verdict arbiters to any order, a verdict port to one
-verdict a step (the output register and its spare, which can take two
-verdicts, are not modelled), and time to one timeout event per entry. Second
-passes and retries enter the slices' lanes straight from the second-pass
-queue and the pending table, so the shared recirculation lane of the ingress
-is not modelled. A credit is granted in one step to one slice, whereas the
-crossbar grants a cycle later, so the starvation bound counts starts, not
-cycles. A retry's result reaches the recirculation unit in the step that ends
-the retry, so two retry results meeting in the crossbar are not modelled. Sets
-are not modelled, so the order of two descriptors of one set on both ports is
-covered by ``verdict0_held_shared_sessions`` only. The fairness of the other
-arbiters is covered by the testbench only.
+The message model covers three descriptors at two slices and four at one
+slice, with the resource sizes of its table, which keep each run within five
+minutes. It reduces a slice to one request at a time with a free choice of
+lookup outcome, the ingress lanes and the verdict arbiters to any order, a
+verdict port to one verdict a step (the output register and its spare, which
+can take two verdicts, are not modelled), and time to one timeout event per
+entry. Second passes and retries enter the slices' lanes straight from the
+second-pass queue and the pending table, so the shared recirculation lane of
+the ingress is not modelled. A credit is granted in one step to one slice,
+whereas the crossbar grants a cycle later, so the starvation bound counts
+starts, not cycles. A pending entry is due as soon as its held verdict has
+left or its retry has missed, since the retry interval is not modelled. A
+retry is chosen in the step that sends it. The design chooses a cycle ahead,
+so a retry chosen just before an entry became open can be sent after it, and
+the retry bounds apply to the retries chosen while the entry is open. A
+retry's result reaches the recirculation unit in the step that ends the retry,
+so two retry results meeting in the crossbar are not modelled. Sets are not
+modelled, so the order of two descriptors of one set on both ports is covered
+by ``verdict0_held_shared_sessions`` only. The fairness of the other arbiters
+is covered by the testbench only.
 
 The pipeline model covers three descriptors and one sweep, two sets and two
 ways in place of 256 and four, one timeout value for all states, and an
