@@ -364,7 +364,8 @@ named as the testbench prints them, within the runs chosen with
      - serious
      - Each port's entries have their own rotation, moved only by that
        port's retries, and the ports alternate while both have entries due.
-     - ``due_entries_take_turns``, ``retries_pass_a_held_port`` and
+     - message model (``SHARED_ROTATION``), ``due_entries_take_turns``,
+       ``retries_pass_a_held_port``, ``full_tables_take_turns`` and
        ``random_parks_expire_in_turn`` (``pending``)
    * - V1
      - A verdict port that stops after parking keeps its pending entries,

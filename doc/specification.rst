@@ -1112,7 +1112,7 @@ the failed check.
      - Port 0's SYNs park in entries 0 and 1 and port 1's SYN in entry 2. The
        retry of entry 0 misses, and the rotation goes on to entry 1, so port
        1's entry is passed by two retries of port 0.
-     - none
+     - ``due_entries_take_turns``, ``random_parks_expire_in_turn``
    * - ``NO_KEY_FORWARD`` (key forwarding from the slot ahead, R2)
      - compare sees a different set of sessions
      - An opening SYN inserts, and a packet of the same session two cycles
