@@ -551,6 +551,28 @@ extracted slack from the sign-off command.
      - 0
      - 151,983 top cells, 9,010 hold buffers, 45.71 mW own, slice IR 0.45%
      - r36
+   * - 37a
+     - 9b4cad6
+     - top
+     - trial layout, slack and electrical: port check fails at cfg_awaddr[8]
+     - +22.7 (top, sign-off)
+     - 0
+     - +11.2 (top, FF, sign-off)
+     - -
+     - 0
+     - 100,469 synthesized top cells
+     - r37
+   * - 37
+     - 113c3c9
+     - both
+     - whole sign-off (--record), both levels pass
+     - +15.7 (top, sign-off)
+     - 0
+     - +11.8 (top, FF, sign-off)
+     - -
+     - 0
+     - 150,430 top cells, 10,241 hold buffers, 45.66 mW own, flat setup +5.7
+     - r37
 
 Records:
 
@@ -590,3 +612,4 @@ Records:
 * r34_whole_signoff.rst: the whole sign-off of HEAD with the ECO stage's setup threshold pass, against the release 1.1 rules
 * r35_held_port_and_lifetimes.rst: the held verdict port, session lifetimes and chain 0's shift constraints laid out, the ECO stage on sign-off's port reference pins, the port buffer kept by power recovery and the slice's drop at its SRAM clock buffers
 * r36_whole_signoff.rst: the whole sign-off of HEAD with the held-port, lifetime and flow fixes
+* r37_retry_turns.rst: the pending table's retry turns, the port buffers kept through repair, and the whole sign-off of HEAD
