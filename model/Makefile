@@ -15,7 +15,12 @@ all: messages one_slice pipeline
 # an entry freed by a retry
 ONE_SLICE := SLICES=1,PORT0_DESCRIPTORS=3
 
-comma := ,
+# a copy of a model with some constants set: $(1) model, $(2) NAME=VALUE settings separated by
+# commas, $(3) copy
+set_constants = cp $(1) $(3); \
+  for setting in $$(echo $(2) | tr , ' '); do \
+    sed -i "s/^  $${setting%%=*}: [^;]*;/  $${setting%%=*}: $${setting\#*=};/" $(3); \
+  done
 
 messages one_slice pipeline: %: $(BUILD)/%
 	timeout $(TIME_LIMIT) $< > $(BUILD)/$@.log 2>&1 || { tail -n 40 $(BUILD)/$@.log; exit 1; }
@@ -32,10 +37,7 @@ $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 $(BUILD)/one_slice.m: messages.m | $(BUILD)
-	cp $< $@
-	for setting in $(subst $(comma), ,$(ONE_SLICE)); do \
-	  sed -i "s/^  $${setting%%=*}: [^;]*;/  $${setting%%=*}: $${setting#*=};/" $@; \
-	done
+	$(call set_constants,$<,$(ONE_SLICE),$@)
 
 $(BUILD):
 	mkdir -p $@
@@ -61,11 +63,7 @@ FIXES_OFF := \
 counterexamples: | $(BUILD)
 	@for fix in $(FIXES_OFF); do \
 	  model=$${fix%%:*}; rest=$${fix#*:}; settings=$${rest%%:*}; name=$${rest#*:}; \
-	  cp $$model.m $(BUILD)/$$name.m; \
-	  for setting in $$(echo $$settings | tr , ' '); do \
-	    constant=$${setting%%=*}; value=$${setting#*=}; \
-	    sed -i "s/^  $$constant: [^;]*;/  $$constant: $$value;/" $(BUILD)/$$name.m; \
-	  done; \
+	  $(call set_constants,$$model.m,$$settings,$(BUILD)/$$name.m); \
 	  $(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$$name.c $(BUILD)/$$name.m || exit 1; \
 	  $(CC) $(CFLAGS) -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread || exit 1; \
 	  timeout $(TIME_LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1; status=$$?; \
