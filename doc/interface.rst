@@ -743,7 +743,7 @@ Where requests meet
        ``verdict0_ready`` held low port 1 gives at least 985 verdicts per
        1,000 cycles on in-window ACKs of 400 sessions that both ports share
        and a fifth of misses, and with ``verdict1_ready`` held low port 0
-       gives at least 970 on the same traffic with a tenth of new hairpinned
+       gives at least 960 on the same traffic with a tenth of new hairpinned
        descriptors (half opening SYNs and half ACKs of fresh tuples in the
        pool). Both are floors over a window of 10,000 cycles that starts once
        the port has been held for 6,000. No figure is given for other slice counts.
