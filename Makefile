@@ -4,6 +4,7 @@
 include tools/flow.mk
 include tools/correlation.mk
 include tools/mutants.mk
+include tools/seeds.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
