@@ -573,6 +573,17 @@ extracted slack from the sign-off command.
      - 0
      - 150,430 top cells, 10,241 hold buffers, 45.66 mW own, flat setup +5.7
      - r37
+   * - 38
+     - 51e42fa
+     - both
+     - whole sign-off (--record) of the mended bench, both levels pass
+     - +15.7 (top, sign-off)
+     - 0
+     - +11.8 (top, FF, sign-off)
+     - -
+     - 0
+     - run 37's layouts byte for byte; bench at seeds 1 to 300, 3,600 of 3,600
+     - r38
 
 Records:
 
@@ -613,3 +624,4 @@ Records:
 * r35_held_port_and_lifetimes.rst: the held verdict port, session lifetimes and chain 0's shift constraints laid out, the ECO stage on sign-off's port reference pins, the port buffer kept by power recovery and the slice's drop at its SRAM clock buffers
 * r36_whole_signoff.rst: the whole sign-off of HEAD with the held-port, lifetime and flow fixes
 * r37_retry_turns.rst: the pending table's retry turns, the port buffers kept through repair, and the whole sign-off of HEAD
+* r38_bench_seeds.rst: the bench at many seeds, the bench faults that some seeds reached, the held-port floor, and the whole sign-off of HEAD
