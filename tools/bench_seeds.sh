@@ -1,8 +1,9 @@
 #!/bin/bash
-# tools/bench_seeds.sh OUT FIRST LAST JOBS
+# tools/bench_seeds.sh OUT FIRST LAST JOBS MODEL...
 #
-# Every run of the top's bench (designs/nat_top.json) at seeds FIRST to LAST,
-# JOBS simulations at a time, in poppy. A run passes when the simulator ends
+# Every run of the top's bench (designs/nat_top.json), with the simulation
+# models MODEL... of the macros and cells that the RTL instantiates, at seeds
+# FIRST to LAST, JOBS simulations at a time, in poppy. A run passes when the simulator ends
 # with status 0 and the bench prints "BENCH PASS"; anything else (an error, a
 # hang, a crash, a time-out of 30 minutes) fails it. OUT/summary.txt has a line
 # a run and seed; each failure is printed with its first error, and the script
@@ -12,15 +13,19 @@ out=$1
 first=$2
 last=$3
 jobs=$4
+shift 4
+if [ $# -eq 0 ]; then
+  echo "bench_seeds: no simulation model given" >&2
+  exit 1
+fi
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/summary.txt
 
-python3 - "$out/files.f" "$out/runs.txt" <<'PY'
+python3 - "$out/files.f" "$out/runs.txt" "$@" <<'PY'
 import json, os, sys
 design = json.load(open("designs/nat_top.json"))
 bench = design["bench"]
-files = design["files"] + ["tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv",
-                           "tb/models/icg_cell.sv"] + bench["files"]
+files = design["files"] + sys.argv[3:] + bench["files"]
 with open(sys.argv[1], "w") as stream:
     for name in files:
         if not os.path.isfile(name):
